@@ -4,6 +4,7 @@ set_dont_use $dont_use_cells
 set db [ord::get_db]
 set core_chains 15
 set port_buffer BUFx2_ASAP7_75t_L
+set port_gate AND2x2_ASAP7_75t_L
 set band_choices {4 6 8 12 16 24 32}  ;# band heights in rows
 
 # FLOPS BY CLOCK
@@ -150,9 +151,12 @@ proc port_centre {name} {
 
 
 # A buffer goes at the port, inside the core, and is legalized later.
-proc add_port_buffer {name port input output} {
+proc add_port_buffer {name port input output {master ""}} {
   global block db port_buffer
-  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] $name]
+  if {$master eq ""} {
+    set master $port_buffer
+  }
+  set buffer [odb::dbInst_create $block [$db findMaster $master] $name]
   lassign [port_centre $port] x y
   set core [$block getCoreArea]
   set x [expr {max([$core xMin], min($x, [$core xMax] - 2000))}]
@@ -165,6 +169,7 @@ proc add_port_buffer {name port input output} {
 }
 
 # STITCH
+set scan_enable [[$block findBTerm scan_en] getNet]
 # SDFH has QN only, so each flop's SI takes the inverted state of the one
 # before it and a chain inverts once per flop.
 set report {}
@@ -205,7 +210,10 @@ foreach entry $chains {
     }
     odb::dbInst_destroy $tie
   }
-  add_port_buffer "scan_out_buffer_$index" $scan_out $previous $out_net
+  # Data flops have no reset, so the last one is unknown after reset. The port
+  # takes the chain through an AND with scan_en and stays low in functional mode.
+  set gate [add_port_buffer "scan_out_gate_$index" $scan_out $previous $out_net $port_gate]
+  [$gate findITerm B] connect $scan_enable
 
   lappend report [list $index $clock [llength $chain] $scan_in $scan_out \
     [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName]]

@@ -17,6 +17,7 @@ CHAIN_LINE = re.compile(r"^\s*(?:chain\s+)?(\d+)\s+(clk|axi_clk)\s+(\d+)\b")
 FLOP = re.compile(r"^SDFH")
 INVERTER = re.compile(r"^(INV|CKINV)")
 BUFFER = re.compile(r"^(BUF|HB)")
+ENABLE_GATE = re.compile(r"^AND2x")
 
 
 class CheckError(Exception):
@@ -46,8 +47,26 @@ def read_chain_report(path):
     return lengths
 
 
+def enabled_by_scan_en(netlist, net):
+    """Whether the net comes from the scan_en port through buffers only."""
+    for _ in range(1000):
+        if not net:
+            return False
+        net = netlist.source(net)
+        if net == "scan_en":
+            return True
+        if net not in netlist.drivers:
+            return False
+        instance, _ = netlist.drivers[net]
+        master, pins = netlist.instances[instance]
+        if not BUFFER.match(master):
+            return False
+        net = pins.get("A")
+    return False
+
+
 def trace_chain(netlist, chain):
-    """Walk back from scan_out through SI pins, buffers and inverters to scan_in."""
+    """Walk back from scan_out through its enable gate, SI pins, buffers and inverters to scan_in."""
     net = netlist.source(f"scan_out[{chain}]")
     flops = 0
     inversion = 0
@@ -66,6 +85,10 @@ def trace_chain(netlist, chain):
             inversion ^= 1
             net = pins.get("A")
         elif BUFFER.match(master):
+            net = pins.get("A")
+        elif ENABLE_GATE.match(master) and flops == 0:
+            if not enabled_by_scan_en(netlist, pins.get("B")):
+                raise CheckError(f"chain {chain}: output gate {instance} is not enabled by scan_en")
             net = pins.get("A")
         else:
             raise CheckError(f"chain {chain}: passes through {master} {instance}")
