@@ -294,6 +294,18 @@ with the supply fed at bump sites about 50 um apart. The macro's Liberty
 already gives about 3 mW from its clock pin at 1,066 MHz, so the analysis
 carries about 5.5 mW a macro, which is conservative.
 
+The macros draw about three quarters of the block's power, so the mesh is
+sized for them. M8 and M9 straps are 2.0 um wide, the widest that the rule
+deck allows, with VDD and VSS 1.0 um apart at a 6.0 um pitch for each rail.
+This puts a third of each of the two layers on each rail, and an M5 strap
+gets a via stack to M8 every 6 um along its length. M8 and M9 carry no
+signals. Each bump pad is 16 um square, and the analysis feeds each M9 strap
+of the pad's rail at points 4 um apart along the length that the pad covers.
+VSS bumps sit halfway between VDD bumps in the same rows. With the earlier
+mesh (1.6 um straps at 10.8 um) the drop was 4.2% on VDD and 6.0% on VSS
+with one feed point per strap and bump (run full-2); with the wide mesh it
+was 1.1% on both rails in a trial on the same routed layout.
+
 Budgets
 -------
 

@@ -8,7 +8,7 @@ ROUTE_LEFS := $(PNR_KIT)/lef/asap7_tech_1x_201209.lef \
 	$(PNR_KIT)/lef/fakeram_256x64.lef
 ROUTE_GDS := $(foreach vt,L R SL,$(PNR_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: stitch cts route final eco
+.PHONY: stitch cts route final eco views
 
 $(PNR_DIR)/4_stitch.odb $(PNR_DIR)/4_cts.odb $(PNR_DIR)/5_groute.odb $(PNR_DIR)/5_route.odb \
 	$(PNR_DIR)/6_final.odb $(PNR_DIR)/7_eco.odb: PNR_THREADS := $(ROUTE_THREADS)
@@ -73,9 +73,42 @@ $(PNR_DIR)/%.gds: $(PNR_DIR)/%.odb $(PNR_DIR)/klayout.lyt
 		|| { tail -20 $(PNR_LOGS)/$*_gds.log; exit 1; }
 	! grep -i 'not found\|cannot open\|could not' $(PNR_LOGS)/$*_gds.log
 
+# IR FEED POINTS
+# Sign-off feeds the grid at bump sites on the M9 straps, so the points follow
+# the final grid. The file is committed and rewritten here.
+signoff/power_sources.toml: $(PNR_DIR)/6_final.odb scripts/power_sources.py
+	openroad -python -no_init -exit scripts/power_sources.py --db $< --out $@ > $(PNR_LOGS)/power_sources.log 2>&1 \
+		|| { tail -5 $(PNR_LOGS)/power_sources.log; exit 1; }
+	grep '^power_sources:' $(PNR_LOGS)/power_sources.log
+
+# HAND-OFF VIEWS
+# Liberty for each corner in a session of its own, and the abstract LEF with
+# the typical one. The GDS, netlist, SPEF and SDC are copied beside them.
+VIEW_DIR := $(PNR_DIR)/views
+VIEW_CORNERS := SS TT FF
+
+$(VIEW_DIR)/operand_gather_%.lib: $(PNR_DIR)/6_final.odb $(PNR_SCRIPTS)/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(call pnr_run,$<,views.tcl)
+
+$(VIEW_DIR)/operand_gather_%.lib: export VIEW_CORNER = $*
+
+$(VIEW_DIR)/operand_gather.lef: $(VIEW_DIR)/operand_gather_TT.lib
+
+$(VIEW_DIR)/operand_gather.%: $(PNR_DIR)/6_final.%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/operand_gather_%.sdc: flow/constraints/%.sdc
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
+
 # TARGETS
 stitch: $(PNR_DIR)/4_stitch.odb
 cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
-final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_REPORTS)/scan_chains.rpt
+final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_REPORTS)/scan_chains.rpt signoff/power_sources.toml
 eco: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.gds
+views: $(VIEW_CORNERS:%=$(VIEW_DIR)/operand_gather_%.lib) $(VIEW_DIR)/operand_gather.lef \
+	$(VIEW_DIR)/operand_gather.gds $(VIEW_DIR)/operand_gather.v $(VIEW_DIR)/operand_gather.spef \
+	$(VIEW_DIR)/operand_gather_func.sdc $(VIEW_DIR)/operand_gather_shift.sdc

@@ -34,9 +34,9 @@ set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
 set m5_offset 0.3
-set mesh_width 1.6              ;# M8 and M9
-set mesh_spacing 1.6
-set mesh_pitch 10.8
+set mesh_width 2.0              ;# M8 and M9, the widest strap the deck allows
+set mesh_spacing 1.0
+set mesh_pitch 6.0
 set mesh_offset 2.0
 set stack_cut_pitch {0.08 0.08} ;# M5 to M8 via stack, V6 spacing
 set stack_rows 3               ;# cuts a stack, so that M6 loses few tracks

@@ -1,0 +1,34 @@
+set ::clock_tree_built 1
+source [file join [file dirname [info script]] pnr_settings.tcl]
+
+set_thread_count $::env(PNR_THREADS)
+set kit $::env(PNR_KIT)
+set process $::env(VIEW_CORNER)
+set output $::env(PNR_OUTPUT)
+
+# LIBRARIES
+# One corner a session. With several corners loaded, a timing model takes the
+# slow corner's clock-to-output at the fast corner too, which would hide hold
+# misses at the top level.
+source $kit/liberty_suppressions.tcl
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+foreach vt $vt_flavours {
+  read_lef $kit/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
+  foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz
+      SEQ 220123.lib SIMPLE 211120.lib.gz} {
+    read_liberty $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_$release
+  }
+}
+read_lef $kit/lef/$macro_master.lef
+read_liberty $kit/lib/NLDM/$macro_master.lib
+
+# DESIGN
+read_db $::env(PNR_INPUT)
+read_sdc $::env(PNR_SDC)
+read_spef [file rootname $::env(PNR_INPUT)].spef
+
+# VIEWS
+write_timing_model -library_name ${design_name}_$process $output
+if {$process eq "TT"} {
+  write_abstract_lef -bloat_occupied_layers [file rootname $output].lef
+}
