@@ -281,6 +281,78 @@ foreach entry $macro_clocks {
     $arrival [expr {$median - $arrival}]]
 }
 
+# CLOCK LEAF SLEW
+# A leaf whose far sinks see more than the target slew at SS, with placement
+# estimates, gets a copy of its driver for the far half of its sinks. The copy
+# takes the same input, so the sinks keep their depth in the tree.
+proc clock_sink_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+
+proc split_slow_leaves {target} {
+  global block
+  set leaves {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[clock_sink_slew $pin] > $target} {
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      dict set leaves [$net getName] $net
+    }
+  }
+  set count 0
+  dict for {name net} $leaves {
+    set driver {}
+    set sinks {}
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      } else {
+        lappend sinks $term
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set sorted [lsort -real -decreasing -index 1 [lmap term $sinks {
+      lassign [$term getAvgXY] - x y
+      list $term [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y
+    }]]
+    set far [lrange $sorted 0 [expr {[llength $sorted] / 2 - 1}]]
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / [llength $far])}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 3}]] / [llength $far])}]
+
+    set copy [odb::dbInst_create $block [$driver getMaster] "[$driver getName]_split"]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    foreach term [$driver getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        [$copy findITerm [[$term getMTerm] getName]] connect [$term getNet]
+      } elseif {[$term isOutputSignal]} {
+        set output [[$term getMTerm] getName]
+      }
+    }
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm $output] connect $copy_net
+    foreach entry $far {
+      set term [lindex $entry 0]
+      $term disconnect
+      $term connect $copy_net
+    }
+    puts [format "clock leaf: %s (%s) splits %d of %d sinks to %s" $name [[$driver getMaster] getName] \
+      [llength $far] [llength $sinks] [$copy getName]]
+    incr count
+  }
+  puts "clock leaf: $count leaves split at $target ps"
+}
+
+# The sign-off limit is 60 ps at TT. Routed leaves read about 1.2 times their
+# placement estimate, and SS about 1.05 times TT.
+set clock_slew_target 45.0  ;# ps at SS, placement estimate
+split_slow_leaves $clock_slew_target
+detailed_placement
+estimate_parasitics -placement
+
 # CONSTRAINTS AGAINST THE TREE
 # Port delays now count from the registers' mean clock arrival.
 set ::clock_tree_built 1

@@ -2,8 +2,9 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] load_corners.tcl]
 
 set reports $::env(PNR_REPORTS)
-set route_setup_margin 5.0  ;# ps
-set route_hold_margin 5.0   ;# ps
+set route_setup_margin 10.0 ;# ps, sign-off's extraction read 4.5 ps below global route
+set route_hold_margin 8.0   ;# ps
+set route_slew_margin 20    ;# percent, detailed routes run longer than their guides
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 switch $::env(PNR_STEP) {
@@ -17,7 +18,7 @@ switch $::env(PNR_STEP) {
 
     # REPAIR WITH ROUTE ESTIMATES
     # scan_en is released for hold repair, as in the tree stage.
-    repair_design
+    repair_design -slew_margin $route_slew_margin
     repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
     unset_case_analysis [get_ports scan_en]
     repair_timing -hold -hold_margin $route_hold_margin
