@@ -212,8 +212,11 @@ foreach entry $chains {
   }
   # Data flops have no reset, so the last one is unknown after reset. The port
   # takes the chain through an AND with scan_en and stays low in functional mode.
-  set gate [add_port_buffer "scan_out_gate_$index" $scan_out $previous $out_net $port_gate]
+  # A buffer still stands between the gate and the port.
+  set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+  set gate [add_port_buffer "scan_out_gate_$index" $scan_out $previous $gated $port_gate]
   [$gate findITerm B] connect $scan_enable
+  add_port_buffer "scan_out_buffer_$index" $scan_out $gated $out_net
 
   lappend report [list $index $clock [llength $chain] $scan_in $scan_out \
     [[lindex $chain 0 0] getName] [[lindex $chain end 0] getName]]
