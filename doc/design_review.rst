@@ -86,7 +86,8 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - Kept as margin and stated in the plan. The analysis is fed at bump
        sites about 50 um apart.
      - sign-off IR check with ``power.sources`` at the bump sites (run
-       full-2: 4.18% on VDD and 6.02% on VSS, still open)
+       full-2: 4.18% on VDD and 6.02% on VSS; full-3 with the wide M8 and M9
+       mesh: 1.13%, passed)
    * - R10
      - The kit's macro model ORs writes and drives X when its enable is low.
      - minor

@@ -59,7 +59,15 @@ Physical
   requests enter on the north edge, and AXI, scan, clocks and resets are on
   the south edge. Signal pins are on M4 to M7.
 - Signals route on M1 to M7 inside the block. Supplies are the M9 straps of
-  the block's M8 and M9 mesh, which the quadrant connects from above.
+  the block's M8 and M9 mesh (2.0 um straps, VDD and VSS 1.0 um apart,
+  6.0 um pitch a rail), which the quadrant connects from above.
+- The hand-off views come from ``make views``: Liberty at SS, TT and FF,
+  each written in a session with only that corner loaded, the abstract LEF,
+  GDS, netlist, SPEF and the SDC for both modes. The SDC sources the
+  sign-off command's ``sdc.tcl`` for the port budgets, which count from the
+  mean clock arrival at the registers.
+- ``scan_out`` is low whenever ``scan_en`` is low, since each chain end goes
+  through an AND with ``scan_en``.
 - IR drop within the block is analysed against the specification's 3% per
   rail with feed points about 50 um apart on M9. The quadrant's own drop adds
   to the block's, so the two must share the budget.

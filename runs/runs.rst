@@ -122,3 +122,13 @@ taps, fill excluded.
      - 51,380
      - 
      - `ECO attempt on the slew misses <07-eco-attempt.rst>`_ (stopped)
+   * - final-3 (sign-off full-3)
+     - routed, filled, GDS
+     - -7.0
+     - -10.1
+     - -1.5
+     - 0
+     - 0
+     - 52,055
+     - 6,311
+     - `Wide mesh, clock leaf splits and scan_out gates <08-wide-mesh.rst>`_

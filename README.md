@@ -12,28 +12,30 @@ registers, and configuration and counters sit behind AXI4-Lite.
 ![placed layout](runs/img/04_placed.png)
 
 The design is **not signed off**. The RTL is frozen at commit `6227e6d`.
-The figures below come from commit `767e2d5` (layout) with the sign-off configuration of the landing commit and the runs named in the table
-(records in [runs/](runs/runs.rst)); full-1 and full-2 are whole `signoff` runs on the
-routed layout (full-2 with the bump feed points and the [[allow]] rows), and "own" rows are the project's scripts (`make own-checks`).
+The layout figures below come from commit `c07da97` (run final-3, with the
+whole `signoff` run full-3 on it) unless the run column names another;
+records are in [runs/](runs/runs.rst), and "own" rows are the project's
+scripts (`make own-checks`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | full-1, bench `test=workload` |
-| Transposed rate | (full rate at 8 groups) | 1,000 | full-1, bench `test=workload` |
-| Latency, request to first beat | at most 8 cycles | 7 | full-1, bench `test=workload` |
-| Synthesized cells | about 48,000, at most 72,000 | 40,723 | full-1 |
-| Cells in the routed layout, fill excluded | | 51,376 | final-1 |
-| Utilization | 53% at the outline | 53.8% placed, 55.3% routed | place-4, final-1 |
-| Setup, SS 0.63 V 100 C, 5% OCV | met | +0.5 ps | full-1, full-2 |
-| Hold, SS and FF | met | +0.6 ps | full-1, full-2 |
-| Clock-pin slew at TT | at most 60 ps | 82.7 ps on 10 of 6,636 pins | full-1 (open) |
-| Data-pin slew | Liberty's 320 ps | 353 ps on 6 pins | full-1 (open) |
-| SLVT share | at most 35% | 6.2% | own, final-1 |
-| Idle power, standard cells, share of full load | at most 15% | 4.9% (1.48 of 30.37 mW) | own, final-1 |
-| Static IR drop | at most 3% per rail | VDD 4.18%, VSS 6.02% fed at bump sites 50 um apart (passed when fed over the whole M9 pins in full-1) | full-2 (open) |
-| Control outputs known after reset | none unknown | RTL none; netlist `scan_out` unknown | own, final-1 (open) |
-| Scan shift through 16 chains | every chain | 16 of 16 | own, final-1 |
-| DRC, LVS | clean | passed | full-1 |
+| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | full-3, bench `test=workload` |
+| Transposed rate | (full rate at 8 groups) | 1,000 | full-3, bench `test=workload` |
+| Latency, request to first beat | at most 8 cycles | 7 | full-3, bench `test=workload` |
+| Synthesized cells | about 48,000, at most 72,000 | 40,723 | full-3 |
+| Cells in the routed layout, fill excluded | | 52,055 | final-3 |
+| Utilization | 53% at the outline | 53.8% placed, 55.5% routed | place-4, final-3 |
+| Setup, SS 0.63 V 100 C, 5% OCV | met | -7.0 ps on 3 endpoints | full-3 (open) |
+| Hold, SS and FF | met | -1.5 ps on 1 endpoint at FF | full-3 (open) |
+| Clock-pin slew at TT | at most 60 ps | 47.8 ps | full-3 |
+| Data-pin slew | Liberty's 320 ps | 321.1 ps on 5 pins at FF | full-3 (open) |
+| Buffer at every switching port | every port | 16 `scan_out` ports on their AND gates | full-3 (open, fixed in the stitch stage, not yet routed) |
+| SLVT share | at most 35% | 6.1% | own, final-3 |
+| Idle power, standard cells, share of full load | at most 15% | 4.9% (1.50 of 30.38 mW) | own, final-3 |
+| Static IR drop, fed at bump sites 50 um apart | at most 3% per rail | 1.13% | full-3 |
+| Control outputs known after reset | none unknown | none, RTL and netlist | own, final-3 |
+| Scan shift through 16 chains | every chain | 16 of 16 | own, final-3 |
+| DRC, LVS | clean | passed | full-3 |
 
 ## Closed and open
 
@@ -41,31 +43,34 @@ Closed: the specification and review table, the protocol model check, the
 full-size RTL with `FULL_SWIZZLE_GROUPS` = 8 (frozen), the bench with
 coverage and mutants, the kit set-up without the withdrawn 256x128 macro,
 synthesis, the constraints for both modes, the flow from floorplan to GDS,
-and these sign-off checks on the routed layout: setup and hold in both modes
-at both corners, bench, gate-level simulation, equivalence, RTL match,
-crossings, size, placement, grid, routing, DRC, LVS and power.
+and these sign-off checks on the routed layout: bench, gate-level
+simulation, equivalence, RTL match, crossings, size, placement, grid,
+routing, power, IR drop, clocks, DRC and LVS. All six own checks pass on
+final-3.
 
 Open (each stands in [signoff/pending](signoff/pending)):
 
-- Static IR drop fed at bump sites: 4.18% on VDD and 6.02% on VSS against
-  3%. The drop gathers at the macros, so the grid over the macro rows needs
-  more straps and vias.
-- 10 clock pins over the 60 ps slew limit at TT and 6 data pins over
-  Liberty's 320 ps. The ECO stage (`make eco`) splits those nets, but its
-  detailed route did not converge and was stopped (run eco-1).
-- `scan_out` is unknown after reset in the final netlist, since the chain
-  ends drive the ports through buffers rather than an AND with `scan_en`.
+- Setup misses by 7.0 ps at SS on 3 swizzle endpoints and hold by 1.5 ps at
+  FF on one AXI read-data bit (full-3). Global route read +15.2 and +7.9 ps.
+  No ECO round has been run on final-3; the scripted ECO stage (`make eco`)
+  did not converge on the earlier layout (run eco-1).
+- 5 data pins reach 321.1 ps at FF against Liberty's 320 ps.
+- The `scan_out` ports met their AND gates with no buffer in full-3. The
+  stitch stage now adds one; that commit has not been routed or signed off.
 - One row on the locked size figure: the locked `cells` is twice the
   specification's 48,000, so the configuration tightens the size bar back
   to the specification's.
-- `make signoff` has not yet run from a clean checkout. The runs above were
-  made stage by stage in one build folder.
+- `make signoff` has not yet run end to end from a clean checkout. Final-3
+  was built by `make final` in a build folder that already held synthesis,
+  and sign-off and the own checks were started by hand.
 - One mutant survives, the reset of the core-side copy of the AXI clear
   command (`u_event_counters.clear_seen`). No input sequence that the
   specification pins down shows it, because a clear may land on either core
   edge of its AXI cycle. The bars still pass (30 of 30 and 19 of 20).
-- The hand-off views (LEF, Liberty) are not built yet. The GDS, netlist,
-  SPEF and SDC exist in the build folder only.
+- The hand-off views have a target (`make views`: Liberty at SS, TT and FF,
+  each in a session of its own, the abstract LEF, GDS, netlist, SPEF and
+  both SDC files). The script was run once at TT on final-3; the target as
+  a whole has not been run.
 
 ## Building
 
@@ -83,6 +88,7 @@ folder.
 | `make place-check` | the placed design against the floorplan and scan targets |
 | `make final` | scan stitching, clock trees, routing, fill, netlist, SPEF and GDS |
 | `make eco` | the scripted ECO round on the routed database |
+| `make views` | hand-off views: Liberty per corner, LEF, GDS, netlist, SPEF, SDC |
 | `make own-checks` | the project's own checks on the final layout |
 | `make signoff` | `make final`, the whole `signoff` run and the own checks |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
