@@ -70,9 +70,14 @@ From the full-3 report::
 
 The flow's own final report agreed within half a picosecond (setup -7.0 ps,
 hold -1.5 ps), while global route had read +15.2 and +7.9 ps, so the worst
-setup slack fell by 22 ps from global route. The three setup paths run from the
-swizzle selects to the result registers of another lane group; their
-stage-by-stage delays were not read in detail. The port-buffer miss is new with the AND gates, and the
+setup slack fell by 22 ps from global route. The worst setup path runs
+from a swizzle select register through an INVx4 with 19 loads, a BUFx5 with
+55 loads (181 ps) and a BUFx3 with 36 loads to five gates of the lane-group
+6 result logic. Its launch clock, behind the select gate, arrives 84 ps after
+the capture clock of the result register. A larger placement buffer on the
+select fan-out, or the select gate moved up the tree, would cover the 7 ps;
+neither has been tried. The hold miss is a one-cycle crossing from a clk
+counter to the axi_clk read-data register. The port-buffer miss is new with the AND gates, and the
 stitch stage now puts a buffer after each gate; that change was run through
 the stitch stage alone and has not been routed.
 
