@@ -3,7 +3,7 @@ CONFIG := signoff/operand_gather.toml
 THREADS ?= 4
 export THREADS
 
-.PHONY: all kit synth place place-check bench bench-reduced early check model signoff clean
+.PHONY: all kit synth place place-check bench bench-reduced early check model signoff handoff clean
 
 all: place
 
@@ -21,11 +21,19 @@ early: place
 
 # SIGN-OFF
 # The sign-off command and the project's own checks both run, and either failing fails the target.
-signoff: final eco
+# The hand-off folder is collected from both and from the views.
+SIGNOFF_DIR := build/signoff/operand_gather
+HANDOFF_DIR := build/handoff
+
+signoff: final eco views
 	@status=0; \
 	signoff run $(CONFIG) -j 12 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
+
+handoff:
+	python3 scripts/handoff.py --views $(VIEW_DIR) --signoff $(SIGNOFF_DIR) --own $(OWN_REPORTS) --out $(HANDOFF_DIR)
 
 # CI
 check: bench place place-check early

@@ -136,3 +136,18 @@ the test or run that covers it. Bench runs are named by their plusargs.
        between.
      - bench ``test=workload`` (transposed, back to back) at the configured
        value; ``make bench-reduced``; the pipeline model
+   * - C6
+     - The surviving mutant holds ``u_event_counters.clear_seen`` out of
+       reset, so it follows ``clear_command`` through a core reset. It
+       differs from the design only when ``rst_n`` is released while an AXI
+       clear command is still asserted (``axi_rst_n`` stays released). The
+       design then clears the counters in the first core cycle after
+       release and the mutant does not.
+     - none
+     - No fix. That clear cannot be observed. Every counter and its event
+       register ``event_q`` are reset by the same ``rst_q``, so in the first
+       cycle after release the counters read zero and count nothing, cleared
+       or not. The specification gives no order between the two resets and
+       a clear, so no test can ask for more. The mutant is equivalent.
+     - argued here. The sequence (clear command held across the release of
+       ``rst_n``) is run by no bench test, because both outcomes are equal.

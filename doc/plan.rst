@@ -238,7 +238,12 @@ RTL freeze
 ~~~~~~~~~~
 
 The RTL is frozen at commit ``6227e6d``. The outline is the placement of that
-RTL at 53% utilization (run place-4).
+RTL at 53% utilization (run place-4). The floorplan stage takes the core as
+fixed numbers, 2,017 sites by 538 rows (217.836 x 145.26 um), with a
+2.16 um pin ring to a die of 222.156 x 149.58 um (33,230 um^2). It still
+reports the utilization that each netlist reaches in that core and stops
+when it is more than 3 points from 53%, and the floorplan check compares
+the core and die with these numbers.
 
 .. list-table::
    :header-rows: 1
@@ -260,14 +265,19 @@ layout to 55.3%.
 Sizes
 ~~~~~
 
-The first synthesis gave 40,977 cells at eight full swizzle groups, and more
-at seven and six, because the rotate leaves every block row in a fixed slot
-and each output position then has at most three sources. We keep
-``FULL_SWIZZLE_GROUPS`` = 8, which is the nearest to 48,000 of the values
-tried, the smallest, and keeps transposed tiles at full rate (run record
-"Synthesis and swizzle size"). The estimates below are the plan's, from
-before that count, and the outline follows the measured area.
+The estimate was 48,000 cells. Synthesis gives about 40,700 at eight full
+swizzle groups (run clean-3391a2d: 40,723), and the routed layout holds
+about 54,100 with taps, the clock tree, fanout and hold buffers (54,088 in
+the same run). Fewer full swizzle groups raise the count, because the rotate
+leaves every block row in a fixed slot and each output position then has
+at most three sources (run record "Synthesis and swizzle
+size"), so ``FULL_SWIZZLE_GROUPS`` is 8, which also keeps transposed tiles
+at full rate. The locked cell figure of 96,000 is a ceiling at twice the
+estimate, and the sign-off configuration holds synthesis to 1.5 times it.
 
+The outline follows the measured area. The figures below are the trial
+estimates made before the first synthesis, kept for the floorplan's
+reasoning. Only the macro area stands as measured.
 
 - Macros: 16 x 16.72 x 42.0 = 11,236 um^2.
 - Standard cells, lower bound: about 6,200 scan flops at 0.36 um^2 and a

@@ -3,7 +3,8 @@
 # build/faults/NAME, and the check that should catch it runs on that copy.
 # The target passes only when every one of these checks fails. The kit fault
 # goes into a copy of the kit and the RTL patch into a copy of rtl/, and the
-# RTL patch is judged by the four-state run on RTL alone.
+# RTL patch is judged by the four-state run on RTL alone. The outline fault
+# moves the placed database's die and core, for the floorplan check.
 
 FAULT_DIR := build/faults
 # fault:check pairs
@@ -52,4 +53,16 @@ own-faults: $(OWN_SPEF)
 	else \
 		echo "fault xprop_dropped_reset: xprop-reset stopped without a FAIL verdict (see $$dir/check.log)"; status=1; \
 	fi; \
+	dir=$(FAULT_DIR)/outline_moved; rm -rf $$dir; mkdir -p $$dir; cp $(OWN_DIR)/3_place.odb $$dir/place.odb; \
+	FAULT_DB=$$dir/place.odb openroad -no_init -exit tests/faults/outline_moved.tcl > $$dir/fault.log 2>&1 \
+		|| { echo "fault outline_moved: could not be applied"; status=1; }; \
+	openroad -no_init -threads $(OWN_THREADS) -python -exit scripts/check_floorplan.py --db $$dir/place.odb \
+		--report $(OWN_DIR)/reports/3_report.rpt --settings $(PNR_SCRIPTS)/pnr_settings.tcl \
+		--limits signoff/operand_gather.limits.toml > $$dir/check.log 2>&1; \
+	case $$? in \
+	0) echo "fault outline_moved: the floorplan check passed, the fault was missed"; status=1 ;; \
+	1) echo "fault outline_moved: the floorplan check failed as it should:"; grep '^FAIL.*fixed at freeze' $$dir/check.log | sed 's/^/    /' ;; \
+	*) echo "fault outline_moved: the floorplan check stopped (see $$dir/check.log)"; status=1 ;; \
+	esac; \
+	$(MAKE) --no-print-directory own-view-faults || status=1; \
 	exit $$status

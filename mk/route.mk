@@ -111,6 +111,7 @@ $(VIEW_DIR)/operand_gather_%.lib: $(PNR_DIR)/7_eco.odb $(PNR_SCRIPTS)/views.tcl
 $(VIEW_DIR)/operand_gather_%.lib: export VIEW_CORNER = $*
 
 $(VIEW_DIR)/operand_gather.lef: $(VIEW_DIR)/operand_gather_TT.lib
+$(VIEW_DIR)/operand_gather_%_ports.rpt: $(VIEW_DIR)/operand_gather_%.lib ;
 
 # The ECO stage's files are its own outputs, never intermediates to delete.
 .SECONDARY: $(PNR_DIR)/7_eco.v $(PNR_DIR)/7_eco.spef $(PNR_DIR)/7_eco.gds
@@ -129,6 +130,7 @@ cts: $(PNR_DIR)/4_cts.odb
 route: $(PNR_DIR)/5_route.odb
 final: $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.gds $(PNR_REPORTS)/scan_chains.rpt signoff/power_sources.toml
 eco: $(PNR_DIR)/7_eco.odb $(PNR_DIR)/7_eco.gds $(PNR_REPORTS)/7_eco.png
-views: $(VIEW_CORNERS:%=$(VIEW_DIR)/operand_gather_%.lib) $(VIEW_DIR)/operand_gather.lef \
+views: $(VIEW_CORNERS:%=$(VIEW_DIR)/operand_gather_%.lib) $(VIEW_CORNERS:%=$(VIEW_DIR)/operand_gather_%_ports.rpt) \
+	$(VIEW_DIR)/operand_gather.lef \
 	$(VIEW_DIR)/operand_gather.gds $(VIEW_DIR)/operand_gather.v $(VIEW_DIR)/operand_gather.spef \
 	$(VIEW_DIR)/operand_gather_func.sdc $(VIEW_DIR)/operand_gather_shift.sdc

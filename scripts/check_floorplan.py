@@ -11,6 +11,10 @@ import odb
 UTILIZATION_PCT = 53.0
 UTILIZATION_TOLERANCE = 3.0      # points, for repair growth after the trial outline
 ASPECT = 1.5
+# Outline fixed at RTL freeze (plan, "Floorplan"): core and die in um
+FROZEN_CORE_UM = (217.836, 145.26)
+FROZEN_DIE_UM = (222.156, 149.58)
+OUTLINE_TOLERANCE_UM = 0.001
 ASPECT_TOLERANCE = 0.01
 ROW_TOLERANCE_UM = 0.1           # macro edge to core edge, for the track snap
 CORE_CHAINS = 15
@@ -30,7 +34,7 @@ ORIENTATIONS = {                 # (half, bank parity): orientation
     ("hi", 0): "R180",
     ("hi", 1): "MX",
 }
-SETTINGS = ["core_utilization", "core_aspect", "macro_master", "macro_halo", "signal_layers",
+SETTINGS = ["core_utilization", "core_aspect", "core_width", "core_height", "macro_master", "macro_halo", "signal_layers",
             "clock_layers", "pin_layers_horizontal", "pin_layers_vertical"]
 
 
@@ -166,6 +170,17 @@ def main():
     check.item(number(settings, "core_aspect") == ASPECT, f"aspect setting {settings['core_aspect'][0]}")
     check.item(abs(width / height - ASPECT) <= ASPECT_TOLERANCE * ASPECT,
                f"core {width:.3f} x {height:.3f} um, aspect {width / height:.3f}")
+    for name, frozen in zip(("core_width", "core_height"), FROZEN_CORE_UM):
+        check.item(abs(number(settings, name) - frozen) <= OUTLINE_TOLERANCE_UM,
+                   f"{name} setting {settings[name][0]} against {frozen} fixed at freeze")
+    check.item(abs(width - FROZEN_CORE_UM[0]) <= OUTLINE_TOLERANCE_UM
+               and abs(height - FROZEN_CORE_UM[1]) <= OUTLINE_TOLERANCE_UM,
+               f"core {width:.3f} x {height:.3f} um against {FROZEN_CORE_UM[0]} x {FROZEN_CORE_UM[1]} fixed at freeze")
+    die_width = die.dx() / dbu
+    die_height = die.dy() / dbu
+    check.item(abs(die_width - FROZEN_DIE_UM[0]) <= OUTLINE_TOLERANCE_UM
+               and abs(die_height - FROZEN_DIE_UM[1]) <= OUTLINE_TOLERANCE_UM,
+               f"die {die_width:.3f} x {die_height:.3f} um against {FROZEN_DIE_UM[0]} x {FROZEN_DIE_UM[1]} fixed at freeze")
     check.item(abs(number(settings, "core_utilization") * 100 - UTILIZATION_PCT) < 1e-6,
                f"utilization setting {settings['core_utilization'][0]}")
     cell_area = 0

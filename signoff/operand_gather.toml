@@ -9,8 +9,9 @@ design = "design.json"
 layout = "build/operand_gather/7_eco"
 
 [limits]
-# The locked planned size is 96,000 cells, twice the specification's 48,000,
-# so the bar on synthesized cells is tightened to 1.5 x 48,000.
+# The planned cells figure is a ceiling at twice the estimate of 48,000,
+# because synthesis settings alone move the count by about half. The bar on
+# synthesized cells is kept tighter, at 1.5 x 48,000.
 size_ratio = 0.75
 
 [files]

@@ -24,26 +24,25 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 
-# CORE SIZE
-# Taps are estimated as one per tap distance and two end caps in every row,
-# then the outline is sized again with them.
+# TRIAL UTILIZATION
+# Taps are estimated as one per tap distance and two end caps in every row.
+# The core is the one fixed at RTL freeze (pnr_settings.tcl); this netlist's
+# utilization in it is reported, and a netlist that would need another
+# outline stops the stage.
 set tap [$db findMaster $tap_master]
 set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
-set tap_area_total 0.0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set core_area [expr {($cell_area + $tap_area_total + $macro_area) / $core_utilization}]
-  set core_height [expr {sqrt($core_area / $core_aspect)}]
-  set core_width [expr {$core_height * $core_aspect}]
-  set rows [expr {$core_height / $grid_y}]
-  set tap_area_total [expr {$rows * (2 + $core_width / $tap_distance) * $tap_area}]
-}
-set core_width [expr {round($core_width / $grid_x) * $grid_x}]
-set core_height [expr {round($core_height / $grid_y) * $grid_y}]
+set rows [expr {$core_height / $grid_y}]
+set tap_area_total [expr {$rows * (2 + $core_width / $tap_distance) * $tap_area}]
+set trial_utilization [expr {($cell_area + $tap_area_total + $macro_area) / ($core_width * $core_height)}]
 
 puts [format "Floorplan: cells %.0f um2, taps %.0f um2, %d macros %.0f um2" \
   $cell_area $tap_area_total $macro_count $macro_area]
-puts [format "Floorplan: core %.3f x %.3f um, trial utilization %.1f%%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $tap_area_total + $macro_area) / ($core_width * $core_height)}]]
+puts [format "Floorplan: core %.3f x %.3f um (fixed), trial utilization %.1f%% against %.1f%% planned" \
+  $core_width $core_height [expr {100.0 * $trial_utilization}] [expr {100.0 * $core_utilization}]]
+if {abs($trial_utilization - $core_utilization) > 0.03} {
+  utl::error FLW 310 "This netlist fills the fixed core to [format %.1f [expr {100.0 * $trial_utilization}]]%,\
+    more than 3 points from the planned [expr {100.0 * $core_utilization}]%."
+}
 
 # OUTLINE
 set die_width [expr {$core_width + 2 * $die_margin}]

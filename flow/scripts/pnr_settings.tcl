@@ -6,8 +6,14 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 set macro_master fakeram_256x64
 
 # FLOORPLAN
+# The outline was fixed at RTL freeze: the core was sized from the synthesized
+# netlist at 53% utilization and an aspect of 1.5, and snapped to the site and
+# row grid. The floorplan stage reports the utilization that each netlist
+# reaches in it, but no longer sizes the core.
 set core_utilization 0.53       ;# std cells with taps, plus macros, over the core
 set core_aspect 1.5             ;# width over height
+set core_width 217.836          ;# um, 2,017 sites of 0.108 um
+set core_height 145.26          ;# um, 538 rows of 0.27 um
 set die_margin 2.16             ;# pin ring between core and die edge
 set grid_x 0.108                ;# site width and M1/M3 pitch in common
 set grid_y 0.27                 ;# row height

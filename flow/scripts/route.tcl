@@ -3,8 +3,8 @@ source [file join [file dirname [info script]] load_corners.tcl]
 
 set reports $::env(PNR_REPORTS)
 set route_setup_margin 25.0 ;# ps, sign-off read 22 ps below global route in run full-3
-set route_hold_margin 15.0  ;# ps, sign-off read 9.4 ps below global route at FF in full-3,
-                            ;# and a flat top reads hold inside a block a few ps worse
+set route_hold_margin 25.0  ;# ps, a 15 ps repair left 2.5 ps at FF in sign-off of clean-3391a2d,
+                            ;# and a flat top reads hold inside a block 4 to 6 ps worse
 set route_slew_margin 20    ;# percent, detailed routes run longer than their guides
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -27,12 +27,28 @@ switch $::env(PNR_STEP) {
     repair_design -slew_margin $route_slew_margin
     set_case_analysis 0 [get_ports scan_en]
     repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
+
+    # Hold buffers may not take a path's setup slack under the setup margin.
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin $route_hold_margin
+    repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
     set_case_analysis 0 [get_ports scan_en]
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $reports/5_congestion_repair.rpt
+    check_placement -verbose
+
+    # SECOND HOLD ROUND
+    # Legalizing the first round's buffers took the worst hold slack at FF
+    # from 15.0 to 7.4 ps in run clean-3391a2d, so the paths left under the
+    # margin are repaired again.
+    estimate_parasitics -global_routing
+    report_corners $reports/5_groute_first_round.rpt
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin $route_hold_margin -setup_margin $route_setup_margin
+    set_case_analysis 0 [get_ports scan_en]
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $reports/5_congestion_repair2.rpt
     check_placement -verbose
 
     estimate_parasitics -global_routing

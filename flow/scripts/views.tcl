@@ -47,3 +47,28 @@ write_timing_model -library_name ${design_name}_$process $output
 if {$process eq "TT"} {
   write_abstract_lef -bloat_occupied_layers [file join [file dirname $output] $design_name.lef]
 }
+
+# PORT SLACK
+# Worst setup and hold slack from each input group and to each output group
+# in functional mode, with the model's constraints (no driving cell).
+set port_report [open [file rootname $output]_ports.rpt w]
+puts $port_report "# $design_name ports at $process, functional mode, no driving cell: group, direction, setup ps, hold ps"
+foreach pattern {req_* wb_* tile_* axi_* scan_* rst_n axi_rst_n} {
+  foreach direction {input output} {
+    set ports [get_ports -quiet -filter "direction==$direction" $pattern]
+    if {![llength $ports]} {
+      continue
+    }
+    set side [expr {$direction eq "input" ? "-from" : "-to"}]
+    set slacks {}
+    foreach delay {max min} {
+      set worst Inf
+      foreach path [find_timing_paths -path_delay $delay $side $ports -group_path_count 1] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      lappend slacks [expr {$worst eq "Inf" ? "unconstrained" : [format %.1f $worst]}]
+    }
+    puts $port_report "$pattern $direction [join $slacks " "]"
+  }
+}
+close $port_report

@@ -7,7 +7,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-CORNERS = {"slow": "SS", "fast": "FF"}
+CORNERS = {"slow": "SS", "typical": "TT", "fast": "FF"}
 CLOCKS = ("clk", "axi_clk")
 SINK_LINE = re.compile(r"^CLOCK (\w+) sinks (\d+) unclocked (\d+)(?: min (\S+) mean (\S+) max (\S+))?$")
 AREA_LINE = re.compile(r"^CLOCK area cells (\S+) taps (\S+) macros (\S+) core (\S+) unplaced (\d+)$")

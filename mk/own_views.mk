@@ -1,0 +1,66 @@
+# HAND-OFF VIEWS READ BACK
+# The views are read as the quadrant reads them: the abstract against the
+# layout and the floorplan's sides and layers, and the Liberty timed in a
+# stand-in top against the block's own netlist and SPEF, at SS and at FF.
+
+VIEW_READBACK_DIR ?= build/operand_gather/views
+VIEW_CLOCK_REPORT ?= $(OWN_REPORTS)/clock-report.rpt
+VIEW_READBACK_TIMEOUT := 1800
+OWN_REPORTS ?= build/operand_gather/reports/own
+OWN_WORK ?= build/operand_gather/own
+
+.PHONY: own-view-readback own-view-faults
+
+own-view-readback:
+	@rm -f $(OWN_REPORTS)/view-readback.rpt
+	@mkdir -p $(OWN_REPORTS)
+	timeout $(VIEW_READBACK_TIMEOUT) openroad -no_init -threads $(OWN_THREADS) -python -exit \
+		scripts/signoff/view_readback.py --views $(VIEW_READBACK_DIR) --netlist $(OWN_NETLIST) \
+		--spef $(if $(OWN_SPEF),$(OWN_SPEF),missing.spef) --db $(OWN_DB) --clock-report $(VIEW_CLOCK_REPORT) \
+		--kit $(OWN_KIT) --threads $(OWN_THREADS) --work $(OWN_WORK)/view_readback \
+		--report $(OWN_REPORTS)/view-readback.rpt
+	@grep -q '^view_readback PASS$$' $(OWN_REPORTS)/view-readback.rpt
+
+# FAULTS
+# Each fault goes into a copy of the views under build/faults/view_NAME, and
+# the check must fail in the part named. The slack comparison already fails
+# on the unfaulted views, so a slack fault must also widen the worst
+# Liberty against flat difference by more than the bound.
+VIEW_FAULTS := lef_pin_moved:lef liberty_all_corners:slack liberty_no_insertion:insertion
+VIEW_WORST = sed -n 's/^\# slack worst difference \(\S*\) ps, bound \(\S*\)$$/\1 \2/p'
+
+own-view-faults:
+	@status=0; base=$(FAULT_DIR)/view_unfaulted; rm -rf $$base; mkdir -p $$base; \
+	$(MAKE) --no-print-directory own-view-readback OWN_REPORTS=$$base/reports OWN_WORK=$$base/work \
+		VIEW_CLOCK_REPORT=$(VIEW_CLOCK_REPORT) > $$base/check.log 2>&1; \
+	unfaulted=$$($(VIEW_WORST) $$base/reports/view-readback.rpt 2>/dev/null); \
+	test -n "$$unfaulted" || { echo "unfaulted views: no slack comparison (see $$base/check.log)"; exit 1; }; \
+	for entry in $(VIEW_FAULTS); do \
+		fault=$${entry%%:*}; part=$${entry#*:}; dir=$(FAULT_DIR)/view_$$fault; \
+		rm -rf $$dir; mkdir -p $$dir/reports; cp -a $(VIEW_READBACK_DIR) $$dir/views; \
+		case $$fault in \
+		lef_*) python3 tests/faults/$$fault.py $$dir/views/operand_gather.lef ;; \
+		liberty_no_insertion) python3 tests/faults/$$fault.py $$dir/views/operand_gather_SS.lib ;; \
+		liberty_all_corners) FAULT_KIT=$(OWN_KIT) FAULT_DB=$(OWN_DB) FAULT_SPEF=$(OWN_SPEF) \
+			FAULT_SDC=$$dir/views/operand_gather_FF.model.sdc FAULT_LIB=$$dir/views/operand_gather_FF.lib \
+			timeout $(VIEW_READBACK_TIMEOUT) openroad -no_init -threads $(OWN_THREADS) -exit \
+			tests/faults/$$fault.tcl > $$dir/fault.log 2>&1 ;; \
+		esac || { echo "fault $$fault: could not be applied"; status=1; continue; }; \
+		$(MAKE) --no-print-directory own-view-readback VIEW_READBACK_DIR=$$dir/views OWN_REPORTS=$$dir/reports \
+			OWN_WORK=$$dir/work VIEW_CLOCK_REPORT=$(VIEW_CLOCK_REPORT) > $$dir/check.log 2>&1; \
+		report=$$dir/reports/view-readback.rpt; \
+		if [ $$part = slack ]; then \
+			faulted=$$($(VIEW_WORST) $$report 2>/dev/null); \
+			caught=$$(echo $$unfaulted $$faulted | awk 'NF == 4 && $$3 > $$1 + $$2 { print "yes" }'); \
+			evidence="worst difference $${unfaulted%% *} ps unfaulted, $${faulted%% *} ps faulted"; \
+		else \
+			caught=$$(grep -m1 "^$$part.* FAIL$$\|^view_readback_.* ERROR $$part" $$report 2>/dev/null); \
+			evidence="$$caught"; \
+		fi; \
+		if grep -q '^view_readback FAIL$$' $$report 2>/dev/null && [ -n "$$caught" ]; then \
+			echo "fault $$fault: $$part failed as it should:"; echo "    $$evidence"; \
+		else \
+			echo "fault $$fault: $$part did not fail, the fault was missed (see $$dir/check.log)"; status=1; \
+		fi; \
+	done; \
+	exit $$status
