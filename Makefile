@@ -32,6 +32,10 @@ signoff: final eco views
 	$(MAKE) --no-print-directory handoff || status=1; \
 	exit $$status
 
+# Placement picture of the ECO layout with the units coloured apart
+$(PNR_REPORTS)/7_eco_units.png: $(PNR_DIR)/7_eco.odb $(PNR_SCRIPTS)/layout_picture.py
+	python3 $(PNR_SCRIPTS)/layout_picture.py --def $(PNR_DIR)/7_eco.def --kit $(PNR_KIT) --png $@ --units
+
 handoff:
 	python3 scripts/handoff.py --views $(VIEW_DIR) --signoff $(SIGNOFF_DIR) --own $(OWN_REPORTS) --out $(HANDOFF_DIR)
 

@@ -333,11 +333,26 @@ route's estimate (run full-3). Placement repair therefore builds fanout trees
 at 30 loads, and the tree stage clocks a gate group early when its registers
 launch paths with less slack than they capture (useful skew, up to 90 ps):
 the select gate moves off the delay buffers that the tree builder adds to
-balance its small branch. Global-route repair keeps 25 ps of setup and 15 ps
-of hold in hand for the step to extraction. The last misses on the routed
-layout are closed by swapping cells to their same-size twins of another
-threshold voltage (the ECO stage), which leaves placement and wires as they
-are.
+balance its small branch. Global-route repair keeps 25 ps of setup and 25 ps
+of hold in hand for the step to extraction, in two hold rounds with
+legalization between them, and hold buffers may not take a path's setup
+under the 25 ps. With 15 ps in one round, legalization left 7.4 ps at FF and
+sign-off read +2.5 ps (run clean-3391a2d), thin against the 4 to 6 ps by
+which flat timing at the quadrant reads hold inside a block worse. The last
+misses on the routed layout are closed by swapping cells to their same-size
+twins of another threshold voltage (the ECO stage, hold up to 8 ps), which
+leaves placement and wires as they are.
+
+The early select clock stays. The select registers of all eight lane groups
+are merged by synthesis into eight flops, because every select bit is a
+function of the registered mode alone. A trial (t2) gave each lane group a
+select gate of its own, which keeps one set of select registers per group
+(43 flops), and built the tree without the early clock. It added 4,160
+cells (+10%) and 380 um^2 (+7%) at synthesis, the lane groups' select
+registers still launched at -72.8 ps of slack at the tree stage, and global
+route read -39.1 ps before repair against -31.7 ps with the early clock.
+The worst paths are the select decode into the multiplexers, not the
+fan-out alone, so the per-group registers were not taken.
 
 Inputs: a request leaves about 450 ps and a writeback about 400 ps to reach
 a register, so both are registered at the edge. The tile outputs leave about

@@ -12,6 +12,9 @@ import klayout.lay as klay
 STYLES = {
     "die": (0x000000, 1),
     "cells": (0xA8B4C4, 0),
+    "register file": (0x70A070, 0),
+    "crossbar": (0xC08040, 0),
+    "write path": (0x9070C0, 0),
     "taps": (0xD0D0D0, 0),
     "macros": (0x3050B0, 0),
     "blockages": (0xE08000, 1),
@@ -36,7 +39,26 @@ def master_sizes(kit):
     return sizes
 
 
-def read_def(path, sizes):
+# Cells coloured by unit with --units: instance name prefix, kind
+UNITS = [
+    ("u_register_file.", "register file"),
+    ("u_read_rotate.", "crossbar"),
+    ("u_element_swizzle.", "crossbar"),
+    ("u_tile_output.", "crossbar"),
+    ("u_write_path.", "write path"),
+]
+FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+
+
+def unit_kind(name):
+    name = name.replace("\\", "")
+    for prefix, kind in UNITS:
+        if name.startswith(prefix):
+            return kind
+    return "cells"
+
+
+def read_def(path, sizes, units_coloured=False):
     text = path.read_text()
     units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [float(value) / units for value in re.search(r"DIEAREA \( (\S+) (\S+) \) \( (\S+) (\S+) \)", text).groups()]
@@ -44,15 +66,19 @@ def read_def(path, sizes):
     shapes["die"].append(die)
 
     components = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
-    for master, x, y, orient in re.findall(r"-\s+\S+\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)",
-                                           components, re.S):
+    for name, master, x, y, orient in re.findall(
+            r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(\S+)\s+(\S+)\s*\)\s+(\S+)", components, re.S):
         if master not in sizes:
             sys.exit(f"layout_picture: no LEF size for {master}")
+        if units_coloured and FILL.match(master):
+            continue
         width, height = sizes[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         x, y = float(x) / units, float(y) / units
         kind = "macros" if master.startswith("fakeram") else "taps" if master.startswith("TAPCELL") else "cells"
+        if units_coloured and kind == "cells":
+            kind = unit_kind(name)
         shapes[kind].append([x, y, x + width, y + height])
 
     if "\nBLOCKAGES" in text:
@@ -91,12 +117,14 @@ def main():
     parser.add_argument("--heatmap", type=Path, help="CSV from gui::dump_heatmap: x0, y0, x1, y1, percent")
     parser.add_argument("--png", type=Path, required=True)
     parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--units", action="store_true",
+                        help="colour the register file and the crossbar apart, and leave fill and taps out")
     args = parser.parse_args()
 
     for path in (args.def_path, args.heatmap):
         if path is not None and not path.is_file():
             sys.exit(f"layout_picture: missing {path}")
-    die, shapes = read_def(args.def_path, master_sizes(args.kit))
+    die, shapes = read_def(args.def_path, master_sizes(args.kit), args.units)
 
     # LAYOUT
     layout = kdb.Layout()

@@ -23,17 +23,20 @@ LEF_KEYWORDS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "E
                 "LAYER", "RECT", "OBS"}
 # Liberty against flat slack. The model's setup and hold values are scalars
 # taken at an ideal input edge, and the stand-in drives the block's pins with
-# 10 to 25 ps edges, worth up to 2 ps in the first cell. The nets that cross
-# into the block keep only their pin loads in the flat run, because OpenSTA
-# does not carry a block SPEF onto a net driven from above, worth up to 2 ps.
-# The model's values are rounded to 0.01 ps.
+# 10 to 25 ps edges, worth up to 2 ps in the first cell. The model's values
+# are rounded to 0.01 ps.
 SLACK_BOUND_PS = 5.0
 # Insertion against the clock report. The report times the block behind a
 # BUFx2 on each clock port and the model behind an ideal edge. The driver's
 # delay is added here, but its slower edge into the root buffer is not,
 # which measured 4 ps at SS.
 INSERTION_BOUND_PS = 8.0
-READBACK = re.compile(r"^READBACK (?:slack (\w+) (input|output) (setup|hold) (\S+)|driver (\w+) (\S+)|DONE)$")
+READBACK = re.compile(r"^READBACK (?:slack (\w+) (input|output) (setup|hold) (\S+)|driver (\w+) (\S+)|"
+                      r"boundary (\S+) (\S+)((?: (?:pin|port) \S+ (?:input|output|bidirect))*)|"
+                      r"unannotated (\S+) (\d+)|DONE)$")
+ANNOTATION = re.compile(r"^Found (\d+) (unannotated|partially unannotated) drivers", re.M)
+SPEF_WARNING = re.compile(r"^(?:Warning|Error)\b.*\.spef\b|^(?:Warning|Error) \d+: .*(?:SPEF|spef|parasitic)")
+SPEF_PORT = re.compile(r"^\S+ [IOB]\b")
 SINKS = re.compile(r"^# (slow|fast) (\w+): (\d+) sinks, arrival (\S+) to (\S+) ps$")
 MEAN = re.compile(r"^clock_insertion_(\w+)_(slow|fast)_ps (\S+) ")
 DERATE = re.compile(r"^set_timing_derate -late (\S+) -(cell|net)_delay\s*$", re.M)
@@ -201,9 +204,110 @@ def read_tree_paths(path):
     return found
 
 
-def time_standin(args, corner, mode, means):
+def write_standin_spef(block_spef, boundary, path):
+    # Port nodes move onto the stand-in's pins
+    ports, links = {}, {}
+    for port, (net, connected) in boundary.items():
+        if net == "none" or not connected:
+            continue
+        nodes = []
+        for kind, name, direction in sorted(connected, key=lambda link: link[0] != "port"):
+            code = {"input": "I", "output": "O"}.get(direction, "B")
+            if kind == "port":
+                nodes.append((name, f"*P {name} {code}"))
+            else:
+                instance, _, pin = name.rpartition("/")
+                nodes.append((f"{instance}:{pin}", f"*I {instance}:{pin} {code}"))
+        ports[port] = net
+        links[port] = nodes
+
+    # Block nets that reach a port, whatever the netlist named them
+    renamed, net = {}, None
+    with open(block_spef) as source:
+        for line in source:
+            if line.startswith("*D_NET"):
+                net = line.split()[1]
+            elif line.startswith("*P ") and net:
+                port = clean(line.split()[1])
+                if net in renamed or port not in ports:
+                    raise CheckError(f"{block_spef}: net {net} reaches port {port}, which the stand-in "
+                                     f"{'leaves open' if port not in ports else 'also gives another net'}")
+                renamed[net] = ports[port]
+
+    # Names and nets
+    moved = set()
+    section, resistors, pending = None, 0, []
+
+    def node(token):
+        if token.startswith("*"):
+            return token
+        if token in links:
+            return links[token][0][0]
+        head, colon, tail = token.rpartition(":")
+        if colon and head in renamed:
+            return f"{renamed[head]}:{tail}"
+        return f"u_gather/{token}"
+
+    with open(block_spef) as source, open(path, "w") as sink:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words:
+                section = None if section in ("map", "ports") else section
+                sink.write(line)
+                continue
+            key = words[0]
+            if key == "*DESIGN":
+                sink.write('*DESIGN "quadrant_standin"\n')
+            elif key == "*NAME_MAP":
+                section = "map"
+                sink.write(line)
+            elif key == "*PORTS":
+                section = "ports"
+            elif section == "ports" and SPEF_PORT.match(line):
+                continue
+            elif section == "map" and len(words) == 2 and key.startswith("*"):
+                sink.write(f"{key} {renamed.get(key, 'u_gather/' + words[1])}\n")
+            elif key == "*D_NET":
+                section, resistors, pending = "conn", 0, []
+                sink.write(line if words[1].startswith("*") else f"*D_NET {renamed.get(words[1], 'u_gather/' + words[1])} "
+                           f"{words[2]}\n")
+            elif key in ("*CONN", "*CAP", "*RES"):
+                section = key[1:].lower()
+                sink.write(line)
+            elif key == "*P" and section == "conn":
+                port = clean(words[1])
+                if port not in links:
+                    raise CheckError(f"{block_spef}:{number}: block pin {port} is left open in the stand-in")
+                moved.add(port)
+                sink.writelines(connection + "\n" for _, connection in links[port])
+                pending = [(links[port][0][0], other) for other, _ in links[port][1:]]
+            elif key == "*I" and section == "conn":
+                sink.write(line)
+            elif section == "cap" and len(words) in (3, 4):
+                sink.write(" ".join([words[0]] + [node(word) for word in words[1:-1]] + [words[-1]]) + "\n")
+            elif section == "res" and len(words) == 4:
+                resistors = int(words[0])
+                sink.write(" ".join([words[0], node(words[1]), node(words[2]), words[3]]) + "\n")
+            elif key == "*END" and section in ("conn", "cap", "res"):
+                # Further stand-in pins on a boundary net hang off the port
+                # node through 1 mohm, as SPEF gives each pin its own node.
+                if pending and section != "res":
+                    sink.write("*RES\n")
+                for start, end in pending:
+                    resistors += 1
+                    sink.write(f"{resistors} {start} {end} 0.001\n")
+                section, pending = None, []
+                sink.write(line)
+            elif section is None and key.startswith("*") and not key.startswith("*D_NET"):
+                sink.write(line)
+            else:
+                raise CheckError(f"{block_spef}:{number}: unparsed SPEF line '{line.strip()}'")
+    return moved
+
+
+def time_standin(args, corner, mode, means, spef=None):
     env = dict(os.environ, VIEW_KIT=str(args.kit), VIEW_CORNER=corner, VIEW_DIR=str(args.views), VIEW_MODE=mode,
-               VIEW_NETLIST=str(args.netlist), VIEW_SPEF=str(args.spef), VIEW_STANDIN=str(args.standin),
+               VIEW_NETLIST=str(args.netlist), VIEW_SPEF=str(spef or ""), VIEW_STANDIN=str(args.standin),
                VIEW_STANDIN_SDC=str(args.standin_sdc),
                VIEW_INSERTION_CLK=str(means[(CORNERS[corner], "clk")]),
                VIEW_INSERTION_AXI_CLK=str(means[(CORNERS[corner], "axi_clk")]))
@@ -215,7 +319,7 @@ def time_standin(args, corner, mode, means):
     output = log.read_text()
     if result.returncode != 0 or "READBACK DONE" not in output:
         raise CheckError(f"{corner} {mode} run did not finish, see {log}")
-    slacks, drivers = {}, {}
+    slacks, drivers, boundary, unannotated = {}, {}, {}, {}
     for line in output.splitlines():
         if not line.startswith("READBACK"):
             continue
@@ -227,20 +331,43 @@ def time_standin(args, corner, mode, means):
             slacks[match.group(1, 2, 3)] = None if value == "none" else float(value)
         elif match.group(5):
             drivers[match.group(5)] = float(match.group(6))
-    annotation = re.findall(r"Found (\d+) (unannotated|partially unannotated) drivers", output)
-    return slacks, drivers, annotation
+        elif match.group(7):
+            words = match.group(9).split()
+            boundary[match.group(7)] = (match.group(8), list(zip(words[0::3], words[1::3], words[2::3])))
+        elif match.group(10):
+            unannotated[match.group(10)] = int(match.group(11))
+    if mode != "liberty":
+        counts = [int(count) for count, _ in ANNOTATION.findall(output)]
+        if len(counts) != 2 or sum(counts) != len(unannotated):
+            raise CheckError(f"parasitic annotation report in {log} not read: {counts}, {len(unannotated)} listed")
+    return slacks, drivers, boundary, unannotated, output
 
 
 def check_timing(args):
     lines = []
     worst = 0.0
     arrivals, means = read_clock_report(args.clock_report)
+    spef, moved = args.work / "quadrant_standin.spef", None
     for corner in CORNERS:
-        liberty, drivers, _ = time_standin(args, corner, "liberty", means)
-        flat, _, annotation = time_standin(args, corner, "flat", means)
-        if annotation:
-            lines.append(f"# {corner} flat: " + ", ".join(f"{count} {kind} drivers" for count, kind in annotation)
-                         + " (nets across the block boundary)")
+        liberty, drivers, boundary, _, _ = time_standin(args, corner, "liberty", means)
+        if moved is None:
+            moved = write_standin_spef(args.spef, boundary, spef)
+        flat, _, _, unannotated, output = time_standin(args, corner, "flat", means, spef)
+
+        # PARASITIC COVERAGE
+        # Every block net with a load, the boundary nets included, must carry
+        # the block's SPEF. Nets of the stand-in alone have none in either run.
+        warnings = [line for line in output.splitlines() if SPEF_WARNING.match(line)]
+        boundary_drivers = {name for net, connected in boundary.values() for kind, name, direction in connected
+                            if (kind, direction) in (("pin", "output"), ("port", "input"))}
+        block = sorted(name for name, loads in unannotated.items()
+                       if loads and (name.startswith("u_gather/") or name in boundary_drivers))
+        unloaded = sum(1 for loads in unannotated.values() if not loads)
+        standin = len(unannotated) - len(block) - unloaded
+        lines.append(f"flat_parasitics_{corner} boundary_nets {len(moved)} block_nets_without {len(block)} {block[:3]} "
+                     f"spef_warnings {len(warnings)} {'FAIL' if block or warnings else 'PASS'}")
+        lines.append(f"# {corner} flat: without parasitics {standin} stand-in nets, as in the liberty run, "
+                     f"and {unloaded} drivers with no load")
 
         # SLACK BY PORT GROUP
         for key in sorted(set(liberty) | set(flat)):

@@ -24,9 +24,46 @@ link_design quadrant_standin
 set insertion(clk) $::env(VIEW_INSERTION_CLK)
 set insertion(axi_clk) $::env(VIEW_INSERTION_AXI_CLK)
 read_sdc $::env(VIEW_STANDIN_SDC)
+
+# BOUNDARY NETS
+# Each block pin with the stand-in's net and the stand-in's pins and ports on
+# it. The driver builds the flat run's SPEF from these.
+if {$::env(VIEW_MODE) eq "liberty"} {
+  foreach pin [get_pins u_gather/*] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || $net eq "NULL"} {
+      puts "READBACK boundary [get_property $pin name] none"
+      continue
+    }
+    set line "READBACK boundary [get_property $pin name] [get_full_name $net]"
+    foreach other [get_pins -of_objects $net] {
+      if {[get_full_name $other] ne [get_full_name $pin]} {
+        append line " pin [get_full_name $other] [get_property $other direction]"
+      }
+    }
+    foreach port [get_ports -quiet -of_objects $net] {
+      append line " port [get_full_name $port] [get_property $port direction]"
+    }
+    puts $line
+  }
+}
+
+# FLAT PARASITICS
+# The SPEF is the block's, rewritten for the stand-in so that every net that
+# crosses the boundary carries the block's wire from the stand-in's pin on.
+# With read_spef -path those nets lose their parasitics, because OpenSTA keys a
+# network by the top-level net.
 if {$::env(VIEW_MODE) ne "liberty"} {
-  read_spef -path u_gather $::env(VIEW_SPEF)
-  report_parasitic_annotation
+  read_spef $::env(VIEW_SPEF)
+  with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+  puts $annotation
+  foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> driver]} continue
+    set pin [get_pins -quiet $driver]
+    set net [expr {$pin eq "" ? [get_nets -quiet $driver] : [get_nets -quiet -of_objects $pin]}]
+    set loads [expr {$net eq "" || $net eq "NULL" ? 0 : [llength [sta::net_load_pins $net]]}]
+    puts "READBACK unannotated $driver $loads"
+  }
 }
 
 # SLACK BY PORT GROUP
