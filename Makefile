@@ -25,7 +25,11 @@ early: place
 SIGNOFF_DIR := build/signoff/operand_gather
 HANDOFF_DIR := build/handoff
 
-signoff: final eco views
+# Each corner's session also writes the early copy of its model, for read_liberty -min.
+VIEW_EARLY := $(VIEW_CORNERS:%=$(VIEW_DIR)/operand_gather_%_early.lib)
+$(VIEW_DIR)/operand_gather_%_early.lib: $(VIEW_DIR)/operand_gather_%.lib ;
+
+signoff: final eco views $(VIEW_EARLY) $(PNR_REPORTS)/7_eco_units.png
 	@status=0; \
 	signoff run $(CONFIG) -j 12 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
@@ -37,7 +41,8 @@ $(PNR_REPORTS)/7_eco_units.png: $(PNR_DIR)/7_eco.odb $(PNR_SCRIPTS)/layout_pictu
 	python3 $(PNR_SCRIPTS)/layout_picture.py --def $(PNR_DIR)/7_eco.def --kit $(PNR_KIT) --png $@ --units
 
 handoff:
-	python3 scripts/handoff.py --views $(VIEW_DIR) --signoff $(SIGNOFF_DIR) --own $(OWN_REPORTS) --out $(HANDOFF_DIR)
+	python3 scripts/handoff.py --views $(VIEW_DIR) --signoff $(SIGNOFF_DIR) --own $(OWN_REPORTS) --out $(HANDOFF_DIR) \
+		--layout-picture $(PNR_REPORTS)/7_eco_units.png
 
 # CI
 check: bench place place-check early

@@ -41,6 +41,7 @@ def main():
     parser.add_argument("--signoff", type=Path, required=True, help="sign-off run folder")
     parser.add_argument("--own", type=Path, required=True, help="own check reports")
     parser.add_argument("--out", type=Path, required=True)
+    parser.add_argument("--layout-picture", type=Path, required=True)
     args = parser.parse_args()
 
     report = args.signoff / "report.json"
@@ -70,11 +71,14 @@ def main():
     for corner in CORNERS:
         take(args.views / f"operand_gather_{corner}.lib", f"views/operand_gather_{corner}.lib",
              f"flow, views stage ({corner} session)")
+        take(args.views / f"operand_gather_{corner}_early.lib", f"views/operand_gather_{corner}_early.lib",
+             f"flow, views stage ({corner} session), for read_liberty -min")
         take(args.views / f"operand_gather_{corner}_ports.rpt", f"timing/ports_{corner}.rpt",
              f"flow, views stage ({corner} session)")
         take(args.signoff / "parasitics" / f"{corner}.spef", f"views/operand_gather_{corner}.spef",
              f"sign-off run {run}")
     take(args.views / "operand_gather.v", "views/operand_gather.v", "flow, ECO stage")
+    take(args.layout_picture, "layout.png", "flow/scripts/layout_picture.py --units, ECO stage's DEF")
     for mode in MODES:
         take(args.views / f"operand_gather_{mode}.sdc", f"views/operand_gather_{mode}.sdc",
              "flow/constraints")

@@ -27,12 +27,16 @@ read_db $::env(PNR_INPUT)
 # The views are written from the constraints without set_driving_cell: a
 # timing model counts the clock port's driving cell into every arc, about
 # 25 ps, which would make hold at the top read better than flat timing.
+# set_load is left out too. The SPEF nets are reduced with the port load in
+# place at the first timing query, and write_timing_model's removal of the
+# load does not reach them, so every clock-to-output arc carried the 3 fF
+# twice (9 ps at SS).
 set source [open $::env(PNR_SDC)]
-set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*set_driving_cell\M}]
+set lines [lsearch -all -inline -not -regexp [split [read $source] "\n"] {^\s*(set_driving_cell|set_load)\M}]
 close $source
 set view_sdc [file rootname $output].model.sdc
 set sink [open $view_sdc w]
-puts $sink "# Written by flow/scripts/views.tcl from $::env(PNR_SDC), without set_driving_cell"
+puts $sink "# Written by flow/scripts/views.tcl from $::env(PNR_SDC), without set_driving_cell and set_load"
 puts $sink [join $lines "\n"]
 close $sink
 read_sdc $view_sdc
@@ -72,3 +76,22 @@ foreach pattern {req_* wb_* tile_* axi_* scan_* rst_n axi_rst_n} {
   }
 }
 close $port_report
+
+# EARLY VIEW
+# write_timing_model builds each clock-to-output arc from the latest arrival
+# only, and a timer that reads one library uses that arc for hold too. The
+# early copy moves those arcs to the earliest arrival and is read with
+# read_liberty -min. The arrivals are taken as the model takes them, with no
+# derates and no port load, so this step must stay after the port report.
+unset_timing_derate
+set_load 0 [all_outputs]
+set arrivals [file join $::env(PNR_REPORTS) ${design_name}_${process}_arrivals.txt]
+set sink [open $arrivals w]
+foreach port [get_ports -filter "direction==output" *] {
+  set pin [sta::get_port_pin $port]
+  foreach edge {rise fall} {
+    puts $sink "arrival [get_full_name $port] $edge [get_property $pin arrival_max_$edge] [get_property $pin arrival_min_$edge]"
+  }
+}
+close $sink
+exec python3 scripts/liberty_min_arcs.py $output $arrivals [file rootname $output]_early.lib >@ stdout

@@ -336,7 +336,13 @@ def time_standin(args, corner, mode, means, spef=None):
             boundary[match.group(7)] = (match.group(8), list(zip(words[0::3], words[1::3], words[2::3])))
         elif match.group(10):
             unannotated[match.group(10)] = int(match.group(11))
-    if mode != "liberty":
+    if mode == "liberty":
+        # A warning here is most often the early library failing to map onto
+        # the late one, which would leave hold on the late arcs.
+        warnings = [line for line in output.splitlines() if re.match(r"^(?:Warning|Error)\b", line)]
+        if warnings:
+            raise CheckError(f"{corner} liberty run: {len(warnings)} warnings, first '{warnings[0]}', see {log}")
+    else:
         counts = [int(count) for count, _ in ANNOTATION.findall(output)]
         if len(counts) != 2 or sum(counts) != len(unannotated):
             raise CheckError(f"parasitic annotation report in {log} not read: {counts}, {len(unannotated)} listed")
@@ -349,6 +355,7 @@ def check_timing(args):
     arrivals, means = read_clock_report(args.clock_report)
     spef, moved = args.work / "quadrant_standin.spef", None
     for corner in CORNERS:
+        paths = read_tree_paths(args.views / f"operand_gather_{corner}.lib")
         liberty, drivers, boundary, _, _ = time_standin(args, corner, "liberty", means)
         if moved is None:
             moved = write_standin_spef(args.spef, boundary, spef)
@@ -387,7 +394,6 @@ def check_timing(args):
                          f"bound {SLACK_BOUND_PS:g} {verdict}")
 
         # INSERTION DELAY
-        paths = read_tree_paths(args.views / f"operand_gather_{corner}.lib")
         derates = {float(value) for value, _ in DERATE.findall((args.views /
                    f"operand_gather_{corner}.model.sdc").read_text())}
         if len(derates) != 1:
@@ -440,7 +446,8 @@ def main():
         try:
             inputs = [args.views / "operand_gather.lef", args.db, args.settings] if part == "lef" else \
                 [args.netlist, args.spef, args.clock_report, args.standin, args.standin_sdc] + \
-                [args.views / f"operand_gather_{corner}{kind}" for corner in CORNERS for kind in (".lib", ".model.sdc")]
+                [args.views / f"operand_gather_{corner}{kind}" for corner in CORNERS
+                 for kind in (".lib", "_early.lib", ".model.sdc")]
             missing = [str(path) for path in inputs if not path.is_file()]
             if missing:
                 raise CheckError(f"missing input {', '.join(missing)}")

@@ -13,9 +13,12 @@ set views $::env(VIEW_DIR)
 read_kit_libraries $kit $corner
 
 # DESIGN
-# The block is either its timing model or its own netlist with its SPEF.
+# The block is either its timing model or its own netlist with its SPEF. The
+# model comes as a pair: the late library for setup and the early one, whose
+# clock-to-output arcs hold the earliest arrivals, for hold.
 if {$::env(VIEW_MODE) eq "liberty"} {
-  read_liberty $views/operand_gather_$corner.lib
+  read_liberty -max $views/operand_gather_$corner.lib
+  read_liberty -min $views/operand_gather_${corner}_early.lib
 } else {
   read_verilog $::env(VIEW_NETLIST)
 }
