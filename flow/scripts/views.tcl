@@ -47,6 +47,18 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 
 # VIEWS
+# The early model is written with ideal input edges, which its hold checks
+# need, and the late model with each data input's edge from the SDC's
+# driving cell, which its setup checks need. One scalar check per pin cannot
+# serve both (input setup read up to 15.6 ps optimistic with ideal edges,
+# input hold up to 19.2 ps optimistic with driven ones, in the view read-back).
+set early_raw [file rootname $output]_early_raw.lib
+write_timing_model -library_name ${design_name}_$process $early_raw
+set edges [file rootname $output]_edges.sdc
+set ::env(EDGES_OUTPUT) $edges
+exec openroad -no_init -threads $::env(PNR_THREADS) -exit \
+  [file join [file dirname [info script]] input_edges.tcl] > [file rootname $output]_edges.log 2>@1
+source $edges
 write_timing_model -library_name ${design_name}_$process $output
 if {$process eq "TT"} {
   write_abstract_lef -bloat_occupied_layers [file join [file dirname $output] $design_name.lef]
@@ -54,9 +66,9 @@ if {$process eq "TT"} {
 
 # PORT SLACK
 # Worst setup and hold slack from each input group and to each output group
-# in functional mode, with the model's constraints (no driving cell).
+# in functional mode, with the late model's constraints (input edges, no driving cell).
 set port_report [open [file rootname $output]_ports.rpt w]
-puts $port_report "# $design_name ports at $process, functional mode, no driving cell: group, direction, setup ps, hold ps"
+puts $port_report "# $design_name ports at $process, functional mode, input edges without driving cell: group, direction, setup ps, hold ps"
 foreach pattern {req_* wb_* tile_* axi_* scan_* rst_n axi_rst_n} {
   foreach direction {input output} {
     set ports [get_ports -quiet -filter "direction==$direction" $pattern]
@@ -94,4 +106,5 @@ foreach port [get_ports -filter "direction==output" *] {
   }
 }
 close $sink
-exec python3 scripts/liberty_min_arcs.py $output $arrivals [file rootname $output]_early.lib >@ stdout
+exec python3 scripts/liberty_min_arcs.py $early_raw $arrivals [file rootname $output]_early.lib >@ stdout
+file delete $early_raw
