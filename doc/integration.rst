@@ -2,7 +2,12 @@ Integration notes
 =================
 
 These notes are for the SM quadrant that instantiates ``operand_gather``.
-The port behaviour is in the interface note and is not repeated here.
+The port behaviour is in the interface note and is not repeated here. Every
+figure comes from run rel-cb69ba2 (``make signoff`` on a fresh clone of commit
+``cb69ba2``) unless another run is named. The views, the port slack and the
+read-back are those written again on that build at commit ``b0139f6``. No quadrant-level place and route
+has been run, so none of these figures has been seen from the quadrant's
+side except in the stand-in described under "Views read back".
 
 Clocks and resets
 -----------------
@@ -12,11 +17,67 @@ Clocks and resets
   times every path between the two as an ordinary synchronous path of one
   938 ps cycle and has no synchronizer, so a skew between the two pins eats
   into those paths directly.
-- Both resets are synchronous to their own clock, active low, and at least
-  two cycles of that clock long. They can be asserted and released
-  independently.
+- Both resets are synchronous to their own clock, active low, registered
+  once inside the block, and at least two cycles of that clock long. They
+  can be asserted and released independently.
 - The tensor core must drop the beats it has buffered when ``rst_n`` is
   asserted, because the block's credit count returns to 16 with it.
+
+The clock tree's insertion delay and skew at the registers, with the
+sign-off SPEF and no OCV derate (own check ``clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Sinks
+     - Mean insertion
+     - Earliest to latest sink
+     - Skew
+   * - ``clk``
+     - SS
+     - 6,575
+     - 338.7 ps
+     - 238.1 to 390.4 ps
+     - 152.3 ps
+   * - ``clk``
+     - TT
+     - 6,575
+     - 247.8 ps
+     - 170.6 to 289.8 ps
+     - 119.2 ps
+   * - ``clk``
+     - FF
+     - 6,575
+     - 196.7 ps
+     - 133.1 to 234.4 ps
+     - 101.3 ps
+   * - ``axi_clk``
+     - SS
+     - 77
+     - 391.8 ps
+     - 382.0 to 406.4 ps
+     - 24.4 ps
+   * - ``axi_clk``
+     - TT
+     - 77
+     - 289.5 ps
+     - 282.3 to 302.2 ps
+     - 19.9 ps
+   * - ``axi_clk``
+     - FF
+     - 77
+     - 229.0 ps
+     - 222.2 to 240.7 ps
+     - 18.5 ps
+
+The ``clk`` skew includes the swizzle's select registers, which are clocked
+early on purpose. Their gate takes a tree net that arrives about 100 ps
+before the clock's mean (at the tree stage, a net due at 207.3 ps against the gate's 311.0 ps at SS), so that the select decode into the lane
+groups' multiplexers meets setup. Without that group the ``clk`` skew is
+set by the tree and the hold buffers. The port budgets below count from the
+mean arrival, so the early group does not move them.
 
 Port timing
 -----------
@@ -50,35 +111,143 @@ arrival at its registers. The quadrant must meet them at its side.
      - half the period
 
 Inputs are characterised with a ``BUFx2_ASAP7_75t_L`` driver and outputs
-with a 3 fF load.
+with a 3 fF load. The worst slack inside the block on each port group is
+in ``timing/ports_*.rpt`` of the hand-off. It is taken in functional mode
+with the late model's constraints, which replace the driving cell by its
+edge at each input and leave the output load out, so it differs from
+sign-off's by a few picoseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at SS
+     - Hold at FF
+   * - ``req_*`` inputs
+     - +170.8 ps
+     - +50.5 ps
+     - +19.1 ps
+   * - ``req_ready``
+     - +236.3 ps
+     - +164.0 ps
+     - +84.6 ps
+   * - ``wb_*`` inputs
+     - +85.7 ps
+     - +74.4 ps
+     - +27.8 ps
+   * - ``tile_credit``
+     - +228.4 ps
+     - +70.5 ps
+     - +40.5 ps
+   * - ``tile_*`` outputs
+     - +332.7 ps
+     - +80.8 ps
+     - +36.0 ps
+   * - ``axi_*`` inputs
+     - +483.0 ps
+     - +38.0 ps
+     - +20.9 ps
+   * - ``axi_*`` outputs
+     - +655.5 ps
+     - +84.2 ps
+     - +36.5 ps
+   * - ``scan_in``, ``scan_en``
+     - +167.9 ps
+     - +17.1 ps
+     - +13.5 ps
+   * - ``rst_n``
+     - +72.1 ps
+     - +63.6 ps
+     - +24.8 ps
+   * - ``axi_rst_n``
+     - +483.0 ps
+     - +91.5 ps
+     - +31.8 ps
+
+Hold margin
+-----------
+
+Sign-off reads these worst slacks inside the block, in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Hold endpoints under +6 ps
+   * - SS
+     - +14.4 ps
+     - +12.1 ps
+     - none
+   * - TT
+     - +173.9 ps
+     - +14.7 ps
+     - none
+   * - FF
+     - +237.2 ps
+     - +10.8 ps
+     - none
+
+Flat timing at the quadrant reads hold inside a block about 4 to 6 ps worse
+than the block alone. The block keeps at least +6 ps at every corner for
+that, which leaves the quadrant's flat run at 0 ps or better inside the
+block. Global route repairs hold to 25 ps and the ECO stage to 8 ps where a
+slower twin exists.
+
+Power and IR drop
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Condition
+     - Macros
+     - Standard cells
+     - Total
+     - Source
+   * - Sustained workload, TT
+     - 89.1 mW
+     - 29.7 mW
+     - 118.8 mW
+     - sign-off power check, with 2.5 mW a macro added to Liberty's
+   * - Sustained workload, TT
+     - 47.9 mW
+     - 31.5 mW
+     - 79.5 mW
+     - own check ``idle-power``, Liberty only
+   * - Idle, TT
+     - 47.9 mW
+     - 1.5 mW
+     - 49.4 mW
+     - own check ``idle-power``, Liberty only
+
+The block's own static IR drop at TT with the sustained workload is
+1.13% on VDD and 1.11% on VSS, against the specification's 3% a rail.
+That leaves about 1.9% of the 3% to the quadrant's grid and bumps. The
+analysis feeds each M9 strap at points 4 um apart under 16 um bump pads, one
+pad for each rail about every 50 um in both directions, with VSS pads
+halfway between VDD pads. A quadrant with other bump sites must run the
+analysis again with its own sources (``signoff/power_sources.toml`` holds
+the points used here).
 
 Physical
 --------
 
+- The outline is 222.156 x 149.58 um (33,230 um^2), fixed at RTL freeze.
 - Writeback enters on the west edge, tiles leave on the east edge,
   requests enter on the north edge, and AXI, scan, clocks and resets are on
-  the south edge. Signal pins are on M4 to M7.
-- Signals route on M1 to M7 inside the block. Supplies are the M9 straps of
-  the block's M8 and M9 mesh (2.0 um straps, VDD and VSS 1.0 um apart,
-  6.0 um pitch a rail), which the quadrant connects from above.
-- The hand-off views come from ``make views``: Liberty at SS, TT and FF,
-  each written in a session with only that corner loaded, the abstract LEF,
-  GDS, netlist, SPEF and the SDC for both modes. The SDC sources the
-  sign-off command's ``sdc.tcl`` for the port budgets, which count from the
-  mean clock arrival at the registers. The timing models are written from a
-  copy of the functional SDC without ``set_driving_cell`` (saved beside each
-  Liberty file as ``.model.sdc``), since a timing model counts the clock
-  port's driving cell into every arc and would read hold at the quadrant
-  better than flat timing. The port budgets are measured once the SPEF is
-  read, as sign-off measures them.
-- Flat timing at the quadrant may read hold inside the block a few
-  picoseconds worse than the block alone; the block's flow keeps 15 ps of
-  hold in hand at global route for that and for extraction.
+  the south edge. Pins on the north and south edges are on M5 and M7, pins
+  on the east and west edges on M4 and M6.
+- Signals route on M1 to M7 inside the block, and the abstract obstructs M1
+  to M9 over the whole block. Supplies are the M9 straps of the block's M8
+  and M9 mesh (2.0 um straps, VDD and VSS 1.0 um apart, 6.0 um pitch a
+  rail), which the abstract gives as VDD and VSS pins and which the quadrant
+  connects from above. Note that the M9 obstruction covers the straps too,
+  so a router that honours it strictly cannot land on them.
 - ``scan_out`` is low whenever ``scan_en`` is low, since each chain end goes
   through an AND with ``scan_en``.
-- IR drop within the block is analysed against the specification's 3% per
-  rail with feed points about 50 um apart on M9. The quadrant's own drop adds
-  to the block's, so the two must share the budget.
 
 Test
 ----
@@ -86,15 +255,118 @@ Test
 - ``scan_en`` high selects scan shift in every flop, opens every clock gate
   and holds the register file's chip enables low. It must be low in
   functional operation.
-- There are 16 chains: chains 0 to 14 on ``clk`` and chain 15 on
-  ``axi_clk``. ASAP7's scan flop has only an inverting output, so a chain
-  inverts at each flop. The chain lengths are in the flow's scan chain
-  report.
+- There are 16 chains. Chains 0 to 14 are on ``clk`` with 437 or 438 flops
+  each, and chain 15 is on ``axi_clk`` with 77 flops. ASAP7's scan
+  flop has only an inverting output, so a chain inverts at each flop, and a
+  bit leaves ``scan_out`` inverted when the chain length is odd.
 
 Hand-off views
 --------------
 
-``make views`` writes the GDS, abstract LEF, Liberty at SS, TT and FF,
-netlist, SPEF and SDC views from the ECO stage's layout into
-``build/operand_gather/views/``. They were built from the layout of run
-clean-3391a2d; no quadrant-level run has read them yet.
+``make signoff`` collects the hand-off in ``build/handoff/``, with a
+``MANIFEST`` that gives each file's hash, the commit and the sign-off run
+that made it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Read back by
+   * - ``views/operand_gather.gds``
+     - layout of the ECO stage
+     - sign-off DRC and LVS
+   * - ``views/operand_gather.lef``
+     - abstract, written with the TT view
+     - own check ``view-readback`` (size, pins, obstructions, supplies)
+   * - ``views/operand_gather_{SS,TT,FF}.lib``
+     - timing models, one session a corner
+     - ``view-readback`` at SS and FF (slack and insertion); TT is not read
+   * - ``views/operand_gather.v``
+     - netlist of the ECO stage
+     - ``view-readback`` (flat reference), sign-off
+   * - ``views/operand_gather_{SS,TT,FF}.spef``
+     - sign-off's extraction at each corner
+     - sign-off timing; ``view-readback`` reads the flow's SPEF
+   * - ``views/operand_gather_{func,shift}.sdc``
+     - constraints of both modes
+     - sign-off timing
+   * - ``timing/``
+     - sign-off setup and hold reports per mode and corner, port slack per
+       corner, clock report
+     -
+   * - ``power/``, ``ir/``
+     - sustained and idle power, worst drop per rail
+     -
+
+The SDC sources the sign-off command's ``sdc.tcl`` for the port budgets,
+which count from the mean clock arrival at the registers. The timing models
+are written from a copy of the functional SDC without ``set_driving_cell``
+(saved beside each Liberty file as ``.model.sdc``), since a timing model
+counts the clock port's driving cell into every arc and would read hold at
+the quadrant better than flat timing.
+
+Views read back
+---------------
+
+The own check ``view-readback`` reads the views as the quadrant will. A
+stand-in top (``tests/cases/quadrant_standin.v``) has a register launching
+into and one capturing from each port group, with the budget's remaining
+time as wire delay. It is timed at SS and at FF twice, once with the block's
+Liberty and once flat with the block's netlist and SPEF, without OCV
+derates, because the model is written without them. The two must agree
+within 5 ps on every port group. That bound allows about 2 ps for the
+model's scalar setup and hold values against the real edges of the
+stand-in, and the rounding of the model's tables.
+
+Each corner has two models, which the quadrant must read as its timer's
+late and early library (in OpenSTA, ``read_liberty -max`` and
+``read_liberty -min``):
+
+- ``operand_gather_<corner>.lib`` (late) takes each data input's edge from
+  the SDC's ``BUFx2`` driver on the pin's own load, for setup.
+- ``operand_gather_<corner>_early.lib`` keeps ideal input edges, and its
+  clock-to-output arcs are moved to the earliest arrival, for hold.
+  ``write_timing_model`` builds those arcs from the latest arrival only, and
+  with the late model alone hold at the outputs read up to 29 ps better than
+  flat timing.
+- Both are written without the SDC's ``set_load``. The parasitics are
+  reduced with the port load in place, so with it every clock-to-output arc
+  counted the 3 fF twice (9 ps at SS).
+
+On the release layout (rel-cb69ba2 at ``b0139f6``) the Liberty and flat slacks agree within
+the bound on every group but two, and no group reads more slack in the
+Liberty than flat by more than 2.1 ps. The two misses read less, so the
+views are pessimistic there:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Liberty
+     - Flat
+     - Difference
+   * - Hold, ``rst_n`` and ``axi_rst_n``, SS
+     - 222.87 ps
+     - 235.72 ps
+     - -12.85 ps
+   * - Setup, ``scan_in``, SS
+     - 145.86 ps
+     - 150.91 ps
+     - -5.05 ps
+
+The reset inputs drive long wires inside the block, and the stand-in's
+driver gives them a slow edge that delays their earliest arrival. The early
+model, with ideal edges, does not count that delay. An early model with
+the driven edges read the reset hold correctly but input hold on ``wb_*``
+up to 15.6 ps optimistic, so the ideal edges stay. The quadrant can take
+hold at the reset inputs from flat timing if the 12.9 ps matter. The
+clock insertion that the Liberty implies matches the clock report within
+4.3 ps at SS and 3.0 ps at FF (bound 8 ps).
+
+Not run
+-------
+
+- No quadrant-level place and route or flat timing of the real quadrant.
+- The TT Liberty and shift mode are not read back, and ``scan_out`` has no
+  timed path in functional mode.

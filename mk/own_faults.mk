@@ -4,7 +4,8 @@
 # The target passes only when every one of these checks fails. The kit fault
 # goes into a copy of the kit and the RTL patch into a copy of rtl/, and the
 # RTL patch is judged by the four-state run on RTL alone. The outline fault
-# moves the placed database's die and core, for the floorplan check.
+# moves the placed database's die and core, for the floorplan check, which
+# also reads the placement report (not built by make signoff).
 
 FAULT_DIR := build/faults
 # fault:check pairs
@@ -13,7 +14,7 @@ OWN_FAULTS := clock_cut:clock-report idle_gates_open:idle-power macro_shape_netl
 
 .PHONY: own-faults
 
-own-faults: $(OWN_SPEF)
+own-faults: $(OWN_SPEF) $(OWN_DIR)/reports/3_report.rpt
 	@status=0; \
 	for entry in $(OWN_FAULTS); do \
 		fault=$${entry%%:*}; check=$${entry#*:}; dir=$(FAULT_DIR)/$$fault; \

@@ -202,3 +202,43 @@ taps, fill excluded.
      - 54,088
      - 6,377
      - same
+   * - t1, t2, t3 (trials)
+     - global route
+     - +23.0, -31.6, +26.3
+     - 0
+     - +25.0, +25.0, +18.0 (FF, flow)
+     - 0
+     - 
+     - 
+     - 
+     - `Hold margin, fixed outline and release 1.0 <10-release.rst>`_
+   * - rel-017a714 (make signoff, clean clone beside the locked limits)
+     - routed, ECO, filled, GDS, signed off
+     - +14.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 59,262
+     - 6,754
+     - same (record check only; view read-back failed)
+   * - rel-cb69ba2 (make signoff, clean clone beside the locked limits; release build)
+     - routed, ECO, filled, GDS, signed off
+     - +14.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 59,262
+     - 6,754
+     - same (record check only; layout identical to rel-017a714)
+   * - record-cb69ba2, release-cb69ba2 (sign-off of the rel-cb69ba2 build)
+     - same layout
+     - +14.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 59,262
+     - 6,754
+     - same (release: SIGNOFF PASS, lock compared)
