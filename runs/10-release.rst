@@ -219,9 +219,17 @@ Not done: no quadrant-level run reads the views. The view read-back still
 fails on the reset inputs' hold and ``scan_in`` setup at SS, on the
 pessimistic side.
 
-``make own-faults`` on the release build (run faults-cb69ba2) saw every
-fault make its check fail, the three view faults included (a pin moved to
+``make own-faults`` on the release build at ``b0139f6`` saw every fault
+make its check fail, the three view faults included (a pin moved to
 another edge, an FF model written with every corner loaded, the insertion
-attributes removed), except the outline fault: the floorplan check stopped
-there, because ``make signoff`` does not build the placement report that it
-reads. ``make own-faults`` now builds that report first. @OUTLINE@
+attributes removed), except the outline fault. The floorplan check stopped
+there, because ``make signoff`` does not build the placement report that
+it reads. ``make own-faults`` now builds that report first, and run
+faults-f635253 (the same build at ``f635253``) saw all twelve faults caught
+(``runs/10-excerpts/own-faults-f635253.txt``)::
+
+    fault outline_moved: the floorplan check failed as it should:
+        FAIL  core 217.944 x 145.260 um against 217.836 x 145.26 fixed at freeze
+        FAIL  die 222.264 x 149.580 um against 222.156 x 149.58 fixed at freeze
+    fault liberty_all_corners: slack failed as it should:
+        worst difference 12.85 ps unfaulted, 266.46 ps faulted

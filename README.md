@@ -84,7 +84,8 @@ bench with coverage and mutants, the kit set-up without the withdrawn
 at the freeze figures and held by its goal, the flow from floorplan to GDS
 with the ECO stage, hold of at least +6 ps at every corner in both modes,
 every sign-off check on the release layout, and the own checks listed above,
-each seen to fail on its fault input (`make own-faults`).
+each seen to fail on its fault input (`make own-faults`, run
+faults-f635253 on the release build, twelve of twelve faults caught).
 
 Open:
 
@@ -122,7 +123,7 @@ folder.
 | `make place-check` | the placed design against the fixed outline, the floorplan and the scan targets |
 | `make final` | scan stitching, clock trees, routing, fill, netlist, SPEF and GDS |
 | `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup, slew and hold, a new GDS and the layout picture |
-| `make views` | hand-off views: Liberty per corner, each in its own session, LEF, GDS, netlist, SPEF, SDC, port slack per corner |
+| `make views` | hand-off views: late and early Liberty per corner, each corner in its own session, LEF, GDS, netlist, SPEF, SDC, port slack per corner |
 | `make own-checks` | the project's own checks on the ECO layout, the view read-back included |
 | `make own-faults` | each own check on a copy of the layout, views or kit with its fault from tests/faults; passes when every check fails |
 | `make signoff` | `make final`, `make eco`, `make views`, the whole `signoff` run on the ECO layout, the own checks and the hand-off folder `build/handoff` |
