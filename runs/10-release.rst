@@ -145,7 +145,7 @@ SLVT share (5.5%), idle power (4.7%), clock report and macro shape passed.
 The view read-back of ``cb69ba2`` failed, with the Liberty up to 15.8 ps
 optimistic on input setup at SS (reset inputs).
 
-Commit ``b0139f6`` changes only the views script and its helper. On the
+Commit ``b0139f6`` changes only the views script and adds ``input_edges.tcl``. On the
 rel-cb69ba2 build we fast-forwarded the clone to it, rewrote the views
 (``make views``, which rebuilt nothing upstream, because every stage's
 stamp hashes the same inputs), and ran the own checks and the hand-off
