@@ -28,6 +28,9 @@ HANDOFF_DIR := build/handoff
 # Each corner's session also writes the early copy of its model, for read_liberty -min.
 VIEW_EARLY := $(VIEW_CORNERS:%=$(VIEW_DIR)/operand_gather_%_early.lib)
 $(VIEW_DIR)/operand_gather_%_early.lib: $(VIEW_DIR)/operand_gather_%.lib ;
+# The scripts that the corner sessions call, beside views.tcl.
+$(VIEW_CORNERS:%=$(VIEW_DIR)/operand_gather_%.lib): $(PNR_SCRIPTS)/input_edges.tcl scripts/liberty_check_tables.py \
+	scripts/liberty_min_arcs.py
 
 signoff: final eco views $(VIEW_EARLY) $(PNR_REPORTS)/7_eco_units.png
 	@status=0; \

@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS READ BACK
 # The views are read as the quadrant reads them: the abstract against the
 # layout and the floorplan's sides and layers, and the Liberty timed in a
-# stand-in top against the block's own netlist and SPEF, at SS and at FF.
+# stand-in top against the block's own netlist and SPEF, at SS, TT and FF.
 
 VIEW_READBACK_DIR ?= build/operand_gather/views
 VIEW_CLOCK_REPORT ?= $(OWN_REPORTS)/clock-report.rpt
@@ -23,10 +23,10 @@ own-view-readback:
 
 # FAULTS
 # Each fault goes into a copy of the views under build/faults/view_NAME, and
-# the check must fail in the part named. The slack comparison already fails
-# on the unfaulted views, so a slack fault must also widen the worst
-# Liberty against flat difference by more than the bound.
-VIEW_FAULTS := lef_pin_moved:lef liberty_all_corners:slack liberty_no_insertion:insertion
+# the check must fail in the part named. A slack fault must also widen the
+# worst Liberty against flat difference by more than the bound, so that it
+# is seen to fail for the fault and not for another cause.
+VIEW_FAULTS := lef_pin_moved:lef liberty_all_corners:slack liberty_ideal_checks:slack liberty_no_insertion:insertion
 VIEW_WORST = sed -n 's/^\# slack worst difference \(\S*\) ps, bound \(\S*\)$$/\1 \2/p'
 
 own-view-faults:
@@ -41,6 +41,7 @@ own-view-faults:
 		case $$fault in \
 		lef_*) python3 tests/faults/$$fault.py $$dir/views/operand_gather.lef ;; \
 		liberty_no_insertion) python3 tests/faults/$$fault.py $$dir/views/operand_gather_SS.lib ;; \
+		liberty_ideal_checks) python3 tests/faults/$$fault.py $$dir/views/operand_gather_*.lib ;; \
 		liberty_all_corners) FAULT_KIT=$(OWN_KIT) FAULT_DB=$(OWN_DB) FAULT_SPEF=$(OWN_SPEF) \
 			FAULT_SDC=$$dir/views/operand_gather_FF.model.sdc FAULT_LIB=$$dir/views/operand_gather_FF.lib \
 			timeout $(VIEW_READBACK_TIMEOUT) openroad -no_init -threads $(OWN_THREADS) -exit \

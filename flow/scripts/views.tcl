@@ -47,19 +47,29 @@ set ::clock_tree_built 1
 read_sdc $view_sdc
 
 # VIEWS
-# The early model is written with ideal input edges, which its hold checks
-# need, and the late model with each data input's edge from the SDC's
-# driving cell, which its setup checks need. One scalar check per pin cannot
-# serve both (input setup read up to 15.6 ps optimistic with ideal edges,
-# input hold up to 19.2 ps optimistic with driven ones, in the view read-back).
+# Each model is written twice, with ideal input edges and with each data
+# input's edge from the SDC's driving cell. write_timing_model gives each
+# setup and hold check one scalar, taken at the edge in force, and one edge
+# cannot serve every top: against flat timing in the view read-back, ideal
+# edges read the reset inputs' hold 12.9 ps low at SS, and driven edges read
+# hold on inputs that the top drives with a fast edge up to 15.6 ps high.
+# scripts/liberty_check_tables.py merges the two writes into checks indexed
+# by the constrained pin's transition (the ideal value at 0 ps, the driven
+# one at the driven edge), so the top's timer looks each check up at the
+# edge that it gives the pin.
+set ideal_raw [file rootname $output]_ideal_raw.lib
+set driven_raw [file rootname $output]_driven_raw.lib
 set early_raw [file rootname $output]_early_raw.lib
-write_timing_model -library_name ${design_name}_$process $early_raw
+write_timing_model -library_name ${design_name}_$process $ideal_raw
 set edges [file rootname $output]_edges.sdc
 set ::env(EDGES_OUTPUT) $edges
 exec openroad -no_init -threads $::env(PNR_THREADS) -exit \
   [file join [file dirname [info script]] input_edges.tcl] > [file rootname $output]_edges.log 2>@1
 source $edges
-write_timing_model -library_name ${design_name}_$process $output
+write_timing_model -library_name ${design_name}_$process $driven_raw
+exec python3 scripts/liberty_check_tables.py --ideal $ideal_raw --driven $driven_raw --edges $edges \
+  --ideal-out $early_raw --driven-out $output >@ stdout
+file delete $ideal_raw $driven_raw
 if {$process eq "TT"} {
   write_abstract_lef -bloat_occupied_layers [file join [file dirname $output] $design_name.lef]
 }

@@ -12,7 +12,7 @@ import odb
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 from check_floorplan import FROZEN_DIE_UM, SIDES, read_settings  # noqa: E402
 
-CORNERS = {"SS": "slow", "FF": "fast"}
+CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
 CLOCKS = ("clk", "axi_clk")
 OBSTRUCTED = [f"M{layer}" for layer in range(1, 8)]
 SUPPLY = {"VDD": "POWER", "VSS": "GROUND"}
@@ -21,10 +21,12 @@ GRID_UM = 0.001
 LEF_KEYWORDS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR", "UNITS", "DATABASE", "END", "MACRO", "FOREIGN",
                 "CLASS", "ORIGIN", "SIZE", "SYMMETRY", "SITE", "PIN", "DIRECTION", "USE", "SHAPE", "PORT",
                 "LAYER", "RECT", "OBS"}
-# Liberty against flat slack. The model's setup and hold values are scalars
-# taken at an ideal input edge, and the stand-in drives the block's pins with
-# 10 to 25 ps edges, worth up to 2 ps in the first cell. The model's values
-# are rounded to 0.01 ps.
+# Liberty against flat slack. The model's setup and hold checks are linear
+# between the ideal and the driven input edge, and the stand-in's BUFx2
+# drives the model's lumped pin capacitance where flat timing drives the RC
+# net: under 1 ps in the first cell. Clock-to-output arcs are interpolated
+# between seven loads: up to 2 ps. The model's values are rounded to
+# 0.01 ps. The bound keeps 2 ps above the sum.
 SLACK_BOUND_PS = 5.0
 # Insertion against the clock report. The report times the block behind a
 # BUFx2 on each clock port and the model behind an ideal edge. The driver's
@@ -37,8 +39,8 @@ READBACK = re.compile(r"^READBACK (?:slack (\w+) (input|output) (setup|hold) (\S
 ANNOTATION = re.compile(r"^Found (\d+) (unannotated|partially unannotated) drivers", re.M)
 SPEF_WARNING = re.compile(r"^(?:Warning|Error)\b.*\.spef\b|^(?:Warning|Error) \d+: .*(?:SPEF|spef|parasitic)")
 SPEF_PORT = re.compile(r"^\S+ [IOB]\b")
-SINKS = re.compile(r"^# (slow|fast) (\w+): (\d+) sinks, arrival (\S+) to (\S+) ps$")
-MEAN = re.compile(r"^clock_insertion_(\w+)_(slow|fast)_ps (\S+) ")
+SINKS = re.compile(r"^# (slow|typical|fast) (\w+): (\d+) sinks, arrival (\S+) to (\S+) ps$")
+MEAN = re.compile(r"^clock_insertion_(\w+)_(slow|typical|fast)_ps (\S+) ")
 DERATE = re.compile(r"^set_timing_derate -late (\S+) -(cell|net)_delay\s*$", re.M)
 
 
