@@ -3,10 +3,9 @@ Integration notes
 
 These notes are for the SM quadrant that instantiates ``operand_gather``.
 The port behaviour is in the interface note and is not repeated here. Every
-figure comes from run rel-cb69ba2 (``make signoff`` on a fresh clone of commit
-``cb69ba2``) unless another run is named. The views, the port slack and the
-read-back are those written again on that build at commit ``b0139f6``. No quadrant-level place and route
-has been run, so none of these figures has been seen from the quadrant's
+figure comes from run rel-9ab5428 (``make signoff`` on a fresh clone of the
+release commit ``9ab5428``, with an empty build folder) unless another run
+is named. No quadrant-level place and route has been run, so none of these figures has been seen from the quadrant's
 side except in the stand-in described under "Views read back".
 
 Clocks and resets
@@ -279,14 +278,17 @@ that made it.
    * - ``views/operand_gather.lef``
      - abstract, written with the TT view
      - own check ``view-readback`` (size, pins, obstructions, supplies)
-   * - ``views/operand_gather_{SS,TT,FF}.lib``
-     - timing models, one session a corner
-     - ``view-readback`` at SS and FF (slack and insertion); TT is not read
+   * - ``views/operand_gather_{SS,TT,FF}.lib``,
+       ``views/operand_gather_{SS,TT,FF}_early.lib``
+     - late and early timing models, one session a corner, functional mode
+     - ``view-readback`` at SS, TT and FF (slack and insertion)
    * - ``views/operand_gather.v``
      - netlist of the ECO stage
      - ``view-readback`` (flat reference), sign-off
    * - ``views/operand_gather_{SS,TT,FF}.spef``
-     - sign-off's extraction at each corner
+     - sign-off's extraction at each corner; the three files are the same
+       (one hash in the ``MANIFEST`` of rel-9ab5428), since the kit's
+       extraction rules have one RC corner
      - sign-off timing; ``view-readback`` reads the flow's SPEF
    * - ``views/operand_gather_{func,shift}.sdc``
      - constraints of both modes
@@ -312,61 +314,75 @@ Views read back
 The own check ``view-readback`` reads the views as the quadrant will. A
 stand-in top (``tests/cases/quadrant_standin.v``) has a register launching
 into and one capturing from each port group, with the budget's remaining
-time as wire delay. It is timed at SS and at FF twice, once with the block's
-Liberty and once flat with the block's netlist and SPEF, without OCV
-derates, because the model is written without them. The two must agree
-within 5 ps on every port group. That bound allows about 2 ps for the
-model's scalar setup and hold values against the real edges of the
-stand-in, and the rounding of the model's tables.
+time as wire delay. Most inputs come straight from the stand-in's ports
+with ideal edges; the valid, credit, reset and first scan inputs come
+through a ``BUFx2_ASAP7_75t_R``. It is timed at SS, TT and FF twice, once
+with the block's Liberty and once flat with the block's netlist and SPEF,
+without OCV derates, because the model is written without them. The two
+must agree within 5 ps on every port group. The bound is the sum of what
+the model cannot follow, with 2 ps kept above it:
+
+- the setup and hold checks are linear between the ideal and the driven
+  input edge (below), and the stand-in's buffer drives the model's lumped
+  pin capacitance where flat timing drives the RC net: under 1 ps in the
+  first cell;
+- clock-to-output arcs are interpolated between seven loads: up to 2 ps;
+- the model's values are rounded to 0.01 ps.
 
 Each corner has two models, which the quadrant must read as its timer's
 late and early library (in OpenSTA, ``read_liberty -max`` and
 ``read_liberty -min``):
 
-- ``operand_gather_<corner>.lib`` (late) takes each data input's edge from
-  the SDC's ``BUFx2`` driver on the pin's own load, for setup.
-- ``operand_gather_<corner>_early.lib`` keeps ideal input edges, and its
-  clock-to-output arcs are moved to the earliest arrival, for hold.
-  ``write_timing_model`` builds those arcs from the latest arrival only, and
-  with the late model alone hold at the outputs read up to 29 ps better than
-  flat timing.
+- Both carry each input's setup and hold check as a table over the
+  constrained pin's transition, with two points: the value at an ideal
+  edge (0 ps) and the value at the edge of the SDC's ``BUFx2_ASAP7_75t_L``
+  driver on the pin's own load. ``write_timing_model`` gives each check one
+  scalar at the edge in force, so the views are written twice, and
+  ``scripts/liberty_check_tables.py`` merges the two writes. With scalars,
+  no single edge served every top: ideal edges read the reset inputs' hold
+  12.9 ps below flat timing at SS (their long wires make the edge count),
+  and driven edges read hold on inputs that the top drives with a fast
+  edge up to 15.6 ps above it. The quadrant's timer now looks each check
+  up at the edge that it gives the pin. An edge slower than the driven one
+  is extrapolated along the same line.
+- ``operand_gather_<corner>_early.lib`` has its clock-to-output arcs moved
+  to the earliest arrival, for hold. ``write_timing_model`` builds those
+  arcs from the latest arrival only, and with the late model alone hold at
+  the outputs read up to 29 ps better than flat timing.
 - Both are written without the SDC's ``set_load``. The parasitics are
   reduced with the port load in place, so with it every clock-to-output arc
   counted the 3 fF twice (9 ps at SS).
 
-On the release layout (rel-cb69ba2 at ``b0139f6``) the Liberty and flat slacks agree within
-the bound on every group but two, and no group reads more slack in the
-Liberty than flat by more than 2.1 ps. The two misses read less, so the
-views are pessimistic there:
+On the release layout (run rel-9ab5428) all 54 comparisons are within the
+bound. The worst differences at each corner, Liberty slack minus flat
+slack:
 
 .. list-table::
    :header-rows: 1
 
-   * - Check
-     - Liberty
-     - Flat
-     - Difference
-   * - Hold, ``rst_n`` and ``axi_rst_n``, SS
-     - 222.87 ps
-     - 235.72 ps
-     - -12.85 ps
-   * - Setup, ``scan_in``, SS
-     - 145.86 ps
-     - 150.91 ps
-     - -5.05 ps
+   * - Corner
+     - Worst difference
+     - Where
+   * - SS
+     - +0.68 ps
+     - setup at ``req_ready``
+   * - TT
+     - +1.92 ps
+     - setup at ``req_ready``
+   * - FF
+     - +0.67 ps
+     - setup at ``req_ready``
 
-The reset inputs drive long wires inside the block, and the stand-in's
-driver gives them a slow edge that delays their earliest arrival. The early
-model, with ideal edges, does not count that delay. An early model with
-the driven edges read the reset hold correctly but input hold on ``wb_*``
-up to 15.6 ps optimistic, so the ideal edges stay. The quadrant can take
-hold at the reset inputs from flat timing if the 12.9 ps matter. The
-clock insertion that the Liberty implies matches the clock report within
-4.3 ps at SS and 3.0 ps at FF (bound 8 ps).
+Hold at the reset inputs, which the scalar models read 12.85 ps low at SS,
+now reads 236.25 ps against 235.72 ps flat. The clock insertion that the
+Liberty implies matches the clock report within 4.3 ps at SS, 0.9 ps at TT
+and 3.0 ps at FF (bound 8 ps).
 
 Not run
 -------
 
 - No quadrant-level place and route or flat timing of the real quadrant.
-- The TT Liberty and shift mode are not read back, and ``scan_out`` has no
-  timed path in functional mode.
+- No shift-mode model is written, so shift mode is not read back: the
+  quadrant times scan shift flat, with the netlist, SPEF and
+  ``operand_gather_shift.sdc``. ``scan_out`` has no timed path in
+  functional mode, so the read-back leaves it unchecked.

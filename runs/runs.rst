@@ -242,3 +242,33 @@ taps, fill excluded.
      - 59,262
      - 6,754
      - same (release: SIGNOFF PASS, lock compared)
+   * - readback-9ab5428, view-faults-9ab5428 (views of ``9ab5428`` on the rel-cb69ba2 build)
+     - same layout
+     - +14.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 59,262
+     - 6,754
+     - `Check tables over the input edge and the release 1.0 run <11-release.rst>`_
+   * - rel-9ab5428 (make signoff, clean clone of the release commit beside the locked limits)
+     - routed, ECO, filled, GDS, views, SIGNOFF PASS
+     - +14.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 59,262
+     - 6,754
+     - same (layout identical to rel-cb69ba2; all own checks pass)
+   * - release-9ab5428, faults-9ab5428 (sign-off and own faults on the rel-9ab5428 build)
+     - same layout
+     - +14.4
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 59,262
+     - 6,754
+     - same (release: SIGNOFF PASS, lock compared; 13 of 13 faults caught)

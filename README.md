@@ -19,57 +19,55 @@ crossbar takes the east of the block: the rotate, swizzle and tile output
 registers (orange) around the swizzle's multiplexers, the grey mass in the
 east half of the band. Grey cells are logic and buffers, whose names
 synthesis flattens, so only registers are coloured by unit. Run
-rel-cb69ba2, drawn by `flow/scripts/layout_picture.py --units` from the ECO
+rel-9ab5428, drawn by `flow/scripts/layout_picture.py --units` from the ECO
 stage's DEF (`make signoff` writes it as
 `build/operand_gather/reports/7_eco_units.png`).
 
-**Release 1.0**, commit `91c6358`, layout from run rel-cb69ba2 (`make
-signoff` on a fresh clone of `cb69ba2` beside the locked limits, with an
-empty build folder). Its sign-off passed every check but the record (the
-layout had moved since the figures were last recorded), and the release run
-on its build reads **SIGNOFF PASS** with the locked limits compared (see
-"Release 1.0"). The figures below are that run's unless the run column
-names another. Records are in [runs/](runs/runs.rst), and "own" rows
-are the project's scripts (`make own-checks`).
+**Release 1.0** is commit `9ab5428`. Run rel-9ab5428 is `make signoff` on
+a fresh clone of that commit beside the locked limits, with an empty build
+folder; it built the layout, the views and the hand-off, and its sign-off
+and own checks passed. The release run on its build, release-9ab5428, reads
+**SIGNOFF PASS** with the locked limits compared (see "Release 1.0"). The
+figures below are rel-9ab5428's unless the run column names another.
+Records are in [runs/](runs/runs.rst), and "own" rows are the project's
+scripts (`make own-checks`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | rel-cb69ba2, bench `test=workload` |
-| Transposed rate | full rate (1,000 beats per 1,000 cycles) | 1,000 | rel-cb69ba2, bench `test=workload` |
-| Latency, request to first beat | at most 8 cycles | 7 | rel-cb69ba2, bench `test=workload` |
-| Synthesized cells | about 48,000, at most 72,000 | 40,723 | rel-cb69ba2 |
-| Cells in the routed layout, fill excluded |  | 59,262 (flow), 53,945 placed (sign-off) | rel-cb69ba2 |
-| Die area, fixed at RTL freeze | 33,200 to 33,240 um^2 | 33,230 um^2 (222.156 x 149.58 um) | rel-cb69ba2 |
-| Utilization | 53% at the outline | 53.8% placed at freeze (place-4), 56.9% routed | rel-cb69ba2 |
-| Setup, SS 0.63 V 100 C, 5% OCV | met | +14.4 ps | rel-cb69ba2 |
-| Hold, SS, TT and FF, both modes | met, +6 ps kept for flat timing | +12.1, +14.7, +10.8 ps | rel-cb69ba2 |
-| Clock-pin slew at TT | at most 60 ps | 50.6 ps | rel-cb69ba2 |
-| Data-pin slew | Liberty's 320 ps | no pin over | rel-cb69ba2 |
-| Buffer at every switching port | every port | passed | rel-cb69ba2 |
-| SLVT share | at most 35% | 5.5% | own, rel-cb69ba2 |
-| Idle power, standard cells, share of full load | at most 15% | 4.7% (1.48 of 31.54 mW) | own, rel-cb69ba2 |
-| Static IR drop, fed at bump sites 50 um apart | at most 3% per rail | 1.13% VDD, 1.11% VSS | rel-cb69ba2 |
-| Control outputs known after reset | none unknown | none, RTL and netlist | own, rel-cb69ba2 |
-| Scan shift through 16 chains | every chain | 16 of 16 | own, rel-cb69ba2 |
-| Line and branch coverage | at least 90% | 98.7% and 98.0% | rel-cb69ba2 (and in CI) |
-| DRC, LVS | clean | passed | rel-cb69ba2 |
-| Hand-off views read back | Liberty within 5 ps of flat timing | 2 of 36 comparisons over the bound, both pessimistic (reset hold -12.9 ps, scan_in setup -5.1 ps at SS); optimistic at most +2.1 ps | own, rel-cb69ba2 at `b0139f6` |
+| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | rel-9ab5428, bench `test=workload` |
+| Transposed rate | full rate (1,000 beats per 1,000 cycles) | 1,000 | rel-9ab5428, bench `test=workload` |
+| Latency, request to first beat | at most 8 cycles | 7 | rel-9ab5428, bench `test=workload` |
+| Synthesized cells | about 48,000, at most 72,000 | 40,723 | rel-9ab5428 |
+| Cells in the routed layout, fill excluded |  | 59,262 (flow), 53,945 placed (sign-off) | rel-9ab5428 |
+| Die area, fixed at RTL freeze | 33,200 to 33,240 um^2 | 33,230 um^2 (222.156 x 149.58 um) | rel-9ab5428 |
+| Utilization | 53% at the outline | 53.8% placed at freeze (place-4), 56.9% routed | rel-9ab5428 |
+| Setup, SS 0.63 V 100 C, 5% OCV | met | +14.4 ps | rel-9ab5428 |
+| Hold, SS, TT and FF, both modes | met, +6 ps kept for flat timing | +12.1, +14.7, +10.8 ps | rel-9ab5428 |
+| Clock-pin slew at TT | at most 60 ps | 50.6 ps | rel-9ab5428 |
+| Data-pin slew | Liberty's 320 ps | no pin over | rel-9ab5428 |
+| Buffer at every switching port | every port | passed | rel-9ab5428 |
+| SLVT share | at most 35% | 5.5% | own, rel-9ab5428 |
+| Idle power, standard cells, share of full load | at most 15% | 4.7% (1.48 of 31.54 mW) | own, rel-9ab5428 |
+| Static IR drop, fed at bump sites 50 um apart | at most 3% per rail | 1.13% VDD, 1.11% VSS | rel-9ab5428 |
+| Control outputs known after reset | none unknown | none, RTL and netlist | own, rel-9ab5428 |
+| Scan shift through 16 chains | every chain | 16 of 16 | own, rel-9ab5428 |
+| Line and branch coverage | at least 90% | 98.7% and 98.0% | rel-9ab5428 (and in CI) |
+| DRC, LVS | clean | passed | rel-9ab5428 |
+| Hand-off views read back | Liberty within 5 ps of flat timing at SS, TT and FF | all 54 comparisons within; worst +1.92 ps (TT) | own, rel-9ab5428 |
 
 ## Release 1.0
 
-Release 1.0 is commit `91c6358`. Its layout was built by run rel-cb69ba2
-(`make signoff` on a fresh clone of `cb69ba2` beside the locked limits,
-with an empty build folder, 132 minutes). The later commits change no input
-of a layout stage, so on that build only the views were written again with
-the final `flow/scripts/views.tcl` of `b0139f6` (late and early models,
-input edges), then the own checks and the hand-off ran again, and
-`signoff run --record` wrote `runs/signoff.csv`, committed as `91c6358`
-with the pending row. The release verdict is run release-cb69ba2, `signoff
-run signoff/operand_gather.toml --release` on that build at `91c6358`:
-**SIGNOFF PASS**, 30 checks passed and the lock compared, with `frozen`,
-`antenna`, `rebuilt` and `levels` not applicable. Six of the seven own
-checks pass on that build, and the seventh, the view read-back, is open
-(below).
+Release 1.0 is commit `9ab5428`; the commits after it change only
+documents and run records. Run rel-9ab5428 is `make signoff` on a fresh
+clone of `9ab5428` beside the locked limits, with an empty build folder
+(123 minutes). Its layout is byte for byte that of the earlier
+release candidates rel-017a714 and rel-cb69ba2, so the recorded figures in
+`runs/signoff.csv` (run record-cb69ba2) still held, and its sign-off passed
+every check with the lock compared. The release verdict is run
+release-9ab5428, `signoff run signoff/operand_gather.toml --release` on that
+build: **SIGNOFF PASS**, 30 checks passed and the lock compared, with
+`frozen`, `antenna`, `rebuilt` and `levels` not applicable. All seven own
+checks pass on that build, the view read-back included.
 
 The hand-off is `build/handoff/` of that build: GDS, abstract LEF, late and
 early Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC for both
@@ -83,29 +81,23 @@ bench with coverage and mutants, the kit set-up without the withdrawn
 256x128 macro, synthesis, the constraints for both modes, the outline fixed
 at the freeze figures and held by its goal, the flow from floorplan to GDS
 with the ECO stage, hold of at least +6 ps at every corner in both modes,
-every sign-off check on the release layout, and the own checks listed above,
-each seen to fail on its fault input (`make own-faults`, run
-faults-f635253 on the release build, twelve of twelve faults caught).
+every sign-off check on the release layout, the hand-off views read back
+against flat timing, and the own checks listed above, each seen to fail on
+its fault input (`make own-faults`, run faults-9ab5428 on the release build,
+thirteen of thirteen faults caught). `signoff/pending` is empty and has been removed.
 
 Open:
 
-- The view read-back (own check `view-readback`, pending row
-  `view-readback`) fails on two of 36 comparisons, both on the pessimistic
-  side: at SS the Liberty reads hold at the reset inputs 12.9 ps below flat
-  timing and setup at `scan_in` 5.1 ps below, against the 5 ps bound. The
-  early model keeps ideal input edges, which the reset inputs' long wires
-  make too fast. The TT Liberty and shift mode are not read back.
-- `make signoff` of rel-cb69ba2 itself exited non-zero: its sign-off failed
-  only the record check, because `runs/signoff.csv` still held
-  clean-3391a2d's figures before this layout was recorded, and its
-  view read-back ran with the views of `cb69ba2` (up to 15.8 ps
-  optimistic at the inputs), which `b0139f6` replaced.
 - One mutant survives, the reset of `u_event_counters.clear_seen`. It is
   equivalent: it differs only when `rst_n` is released while an AXI clear
   is asserted, and the counters are zero in that cycle either way (review
   table, row C6). The mutant bars pass (30 of 30 and 19 of 20).
 - No quadrant-level run has read the views; the stand-in in tests/cases is
-  the only top that has.
+  the only top that has. No shift-mode timing model is written; the
+  quadrant times scan shift flat.
+- The stand-in drives most inputs with ideal edges and a few through a
+  `BUFx2`; an edge slower than the SDC's driver is extrapolated in the
+  models' check tables and has not been compared with flat timing.
 
 ## Building
 
@@ -123,7 +115,7 @@ folder.
 | `make place-check` | the placed design against the fixed outline, the floorplan and the scan targets |
 | `make final` | scan stitching, clock trees, routing, fill, netlist, SPEF and GDS |
 | `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup, slew and hold, a new GDS and the layout picture |
-| `make views` | hand-off views: late and early Liberty per corner, each corner in its own session, LEF, GDS, netlist, SPEF, SDC, port slack per corner |
+| `make views` | hand-off views: late and early Liberty per corner with setup and hold tabled over the input edge, each corner in its own session, LEF, GDS, netlist, SPEF, SDC, port slack per corner |
 | `make own-checks` | the project's own checks on the ECO layout, the view read-back included |
 | `make own-faults` | each own check on a copy of the layout, views or kit with its fault from tests/faults; passes when every check fails |
 | `make signoff` | `make final`, `make eco`, `make views`, the whole `signoff` run on the ECO layout, the own checks and the hand-off folder `build/handoff` |
