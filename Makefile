@@ -32,12 +32,38 @@ $(VIEW_DIR)/operand_gather_%_early.lib: $(VIEW_DIR)/operand_gather_%.lib ;
 $(VIEW_CORNERS:%=$(VIEW_DIR)/operand_gather_%.lib): $(PNR_SCRIPTS)/input_edges.tcl scripts/liberty_check_tables.py \
 	scripts/liberty_min_arcs.py
 
+# The metal-only trial follows on the same build, with its own sign-off
+# configuration and the scan shift check on its netlist.
+TRIAL_ECO := eco/trial.tcl
+TRIAL_CONFIG := signoff/operand_gather_eco_trial.toml
+TRIAL_REPORTS := $(PNR_REPORTS)/own_trial
+
 signoff: final eco views $(VIEW_EARLY) $(PNR_REPORTS)/7_eco_units.png
 	@status=0; \
 	signoff run $(CONFIG) -j 12 || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory trial || status=1; \
 	exit $$status
+
+.PHONY: trial
+trial:
+	@status=0; \
+	$(MAKE) --no-print-directory metal-eco ECO=$(TRIAL_ECO) || exit 1; \
+	signoff run $(TRIAL_CONFIG) -j 12 || status=1; \
+	mkdir -p $(TRIAL_REPORTS); \
+	for check in scan-shift spare-check; do \
+		$(MAKE) --no-print-directory own-$$check OWN_DB=$(PNR_DIR)/8_trial.odb OWN_NETLIST=$(PNR_DIR)/8_trial.v \
+			OWN_REPORTS=$(TRIAL_REPORTS) OWN_WORK=$(PNR_DIR)/own_trial || status=1; \
+	done; \
+	exit $$status
+
+# The trial's change file is committed. It is picked again only by hand, on
+# a finished build's ECO layout.
+.PHONY: trial-pick
+trial-pick:
+	PNR_INPUT=$(PNR_DIR)/7_eco.odb ECO_SPEF=$(PNR_DIR)/7_eco.spef ECO_OUTPUT=$(TRIAL_ECO) \
+		openroad -no_init -threads $(PNR_THREADS) -exit scripts/eco_trial_pick.tcl
 
 # Placement picture of the ECO layout with the units coloured apart
 $(PNR_REPORTS)/7_eco_units.png: $(PNR_DIR)/7_eco.odb $(PNR_SCRIPTS)/layout_picture.py

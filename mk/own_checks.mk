@@ -10,7 +10,7 @@ OWN_CHAINS ?= $(OWN_DIR)/reports/scan_chains.rpt
 OWN_KIT ?= build/kit/asap7
 OWN_THREADS := $(or $(THREADS),4)
 OWN_TIMEOUT := 900
-OWN_CHECKS := scan-shift xprop-reset vt-share idle-power clock-report macro-shape view-readback abstract-trial
+OWN_CHECKS := scan-shift xprop-reset vt-share spare-check idle-power clock-report macro-shape view-readback abstract-trial
 
 # The flow's typical SPEF is used where it exists. Otherwise the routed
 # database is extracted here, with the kit's only rule set for every corner.
@@ -57,6 +57,18 @@ own-vt-share:
 	@rm -f $(OWN_REPORTS)/vt-share.rpt
 	timeout $(OWN_TIMEOUT) openroad -no_init -threads $(OWN_THREADS) -python -exit scripts/signoff/vt_share.py \
 		--db $(OWN_DB) --report $(OWN_REPORTS)/vt-share.rpt
+
+# OWN_SPARE_FLAGS=--before-stitch for a database whose scan chains are not
+# stitched yet (3_place.odb). The target also fails on a report without a
+# PASS verdict, as when the script stops on an error of its own.
+OWN_SPARE_PLAN ?= flow/spares/islands.txt
+OWN_SPARE_FLAGS ?=
+own-spare-check:
+	@rm -f $(OWN_REPORTS)/spare-check.rpt
+	timeout $(OWN_TIMEOUT) openroad -no_init -threads $(OWN_THREADS) -python -exit scripts/signoff/spare_check.py \
+		--db $(OWN_DB) --plan $(OWN_SPARE_PLAN) --report $(OWN_REPORTS)/spare-check.rpt \
+		--inventory $(OWN_REPORTS)/spare-inventory.tsv $(OWN_SPARE_FLAGS)
+	@grep -q '^spare_check PASS$$' $(OWN_REPORTS)/spare-check.rpt
 
 own-idle-power: $(OWN_SPEF)
 	@rm -f $(OWN_REPORTS)/idle-power.rpt

@@ -40,10 +40,12 @@ own-abstract-trial:
 
 # FAULTS
 # Each fault goes into a copy of the views under build/faults/view_NAME, and
-# the check must fail in the part named. A slack fault must also widen the
-# worst Liberty against flat difference by more than the bound, so that it
-# is seen to fail for the fault and not for another cause.
-VIEW_FAULTS := lef_bloated_obstruction:lef_pin_clear lef_pin_moved:lef liberty_all_corners:slack liberty_ideal_checks:slack liberty_no_insertion:insertion
+# the check must fail in the part named. Parts joined by + must all fail, and
+# a fault seen on only some of them is reported as not fully caught. A slack
+# fault must also widen the worst Liberty against flat difference by more
+# than the bound, so that it is seen to fail for the fault and not for
+# another cause.
+VIEW_FAULTS := lef_bloated_obstruction:lef_pin_clear+lef_pin_spacing+lef_pin_path lef_pin_moved:lef liberty_all_corners:slack liberty_ideal_checks:slack liberty_no_insertion:insertion
 VIEW_WORST = sed -n 's/^\# slack worst difference \(\S*\) ps, bound \(\S*\)$$/\1 \2/p'
 
 own-view-faults:
@@ -68,19 +70,27 @@ own-view-faults:
 		esac || { echo "fault $$fault: could not be applied"; status=1; continue; }; \
 		$(MAKE) --no-print-directory own-view-readback VIEW_READBACK_DIR=$$dir/views OWN_REPORTS=$$dir/reports \
 			OWN_WORK=$$dir/work VIEW_CLOCK_REPORT=$(VIEW_CLOCK_REPORT) > $$dir/check.log 2>&1; \
-		report=$$dir/reports/view-readback.rpt; \
+		report=$$dir/reports/view-readback.rpt; parts=$$(echo $$part | tr + ' '); missed=; \
 		if [ $$part = slack ]; then \
 			faulted=$$($(VIEW_WORST) $$report 2>/dev/null); \
 			caught=$$(echo $$unfaulted $$faulted | awk 'NF == 4 && $$3 > $$1 + $$2 { print "yes" }'); \
 			evidence="worst difference $${unfaulted%% *} ps unfaulted, $${faulted%% *} ps faulted"; \
 		else \
-			caught=$$(grep -m1 "^$$part.* FAIL$$\|^view_readback_.* ERROR $$part" $$report 2>/dev/null); \
-			evidence="$$caught"; \
+			evidence=; \
+			for line in $$parts; do \
+				found=$$(grep -m1 "^$$line.* FAIL$$\|^view_readback_.* ERROR $$line" $$report 2>/dev/null); \
+				if [ -n "$$found" ]; then evidence=$$(printf '%s\n%s' "$$evidence" "$$found" | sed '/^$$/d'); \
+				else missed="$$missed $$line"; fi; \
+			done; \
+			caught=$$(test -z "$$missed" && echo yes); \
 		fi; \
 		if grep -q '^view_readback FAIL$$' $$report 2>/dev/null && [ -n "$$caught" ]; then \
-			echo "fault $$fault: $$part failed as it should:"; echo "    $$evidence"; \
+			echo "fault $$fault: $$parts failed as it should:"; printf '%s\n' "$$evidence" | sed 's/^/    /'; \
+		elif [ -n "$$missed" ] && [ -n "$$evidence" ]; then \
+			echo "fault $$fault: not fully caught,$$missed did not fail (see $$dir/check.log):"; \
+			printf '%s\n' "$$evidence" | sed 's/^/    /'; status=1; \
 		else \
-			echo "fault $$fault: $$part did not fail, the fault was missed (see $$dir/check.log)"; status=1; \
+			echo "fault $$fault: $$parts did not fail, the fault was missed (see $$dir/check.log)"; status=1; \
 		fi; \
 	done; \
 	dir=$(FAULT_DIR)/trial_wire_cut; rm -rf $$dir; mkdir -p $$dir/reports; \

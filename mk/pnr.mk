@@ -70,7 +70,7 @@ $(PNR_DIR)/3_scan.odb: $(PNR_DIR)/3_scan.stamp | $(PNR_DIR)/2_pdn.odb
 	$(call pnr_run,$(PNR_DIR)/2_pdn.odb,place.tcl,scan)
 
 $(PNR_DIR)/3_gpl.stamp: $(PNR_DIR)/3_scan.stamp pnr-force
-	$(call pnr_stamp,$< $(PNR_SCRIPTS)/place.tcl)
+	$(call pnr_stamp,$< $(PNR_SCRIPTS)/place.tcl $(PNR_SCRIPTS)/spares.tcl flow/spares/islands.txt)
 
 $(PNR_DIR)/3_gpl.odb: $(PNR_DIR)/3_gpl.stamp | $(PNR_DIR)/3_scan.odb
 	$(call pnr_run,$(PNR_DIR)/3_scan.odb,place.tcl,global)
@@ -124,3 +124,13 @@ place-check: place
 	openroad -no_init -threads $(PNR_THREADS) -python -exit scripts/check_floorplan.py \
 		--db $(PNR_DIR)/3_place.odb --report $(PNR_REPORTS)/3_report.rpt \
 		--settings $(PNR_SCRIPTS)/pnr_settings.tcl --limits signoff/operand_gather.limits.toml
+
+# SPARE ISLANDS
+# The island file is committed. It is planned again only by hand, from the
+# floorplan and a placed database that gives the cell density (release 1.1's
+# placement for the committed file).
+SPARE_DENSITY_DB ?= $(PNR_DIR)/3_place.odb
+.PHONY: spare-plan
+spare-plan: $(PNR_DIR)/2_pdn.odb
+	openroad -python -no_init -exit scripts/spare_islands.py --floorplan $(PNR_DIR)/2_pdn.odb \
+		--placed $(SPARE_DENSITY_DB) --out flow/spares/islands.txt

@@ -55,7 +55,7 @@ def main():
 
     if args.out.exists():
         shutil.rmtree(args.out)
-    for folder in ("views", "timing", "power", "ir"):
+    for folder in ("views", "timing", "power", "ir", "spares"):
         (args.out / folder).mkdir(parents=True)
     entries = []
 
@@ -93,6 +93,8 @@ def main():
     take(args.own / "clock-report.rpt", "timing/clocks.rpt", "own check clock-report")
     take(args.own / "view-readback.rpt", "views/readback.rpt", "own check view-readback")
     take(args.own / "abstract-trial.rpt", "views/abstract_trial.rpt", "own check abstract-trial")
+    take(args.own / "spare-inventory.tsv", "spares/inventory.tsv", "own check spare-check, ECO layout")
+    take(args.own / "spare-check.rpt", "spares/check.rpt", "own check spare-check")
 
     # POWER
     names = ["power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",

@@ -1,64 +1,8 @@
-include = ["signoff/operand_gather.limits.toml", "signoff/power_sources.toml"]
-design = "$design"
-related_clocks = [["clk", "axi_clk"]]
+include = ["signoff/operand_gather.limits.toml", "signoff/power_sources.toml", "signoff/operand_gather.design.toml"]
 
 [vars]
-# the reduced-swizzle variant runs the same bench on a generated copy of the RTL
-design = "design.json"
 # the signed-off layout is the ECO stage's, which swaps flavours on the routed database
 layout = "build/operand_gather/7_eco"
-
-[limits]
-# The planned cells figure is a ceiling at twice the estimate of 48,000,
-# because synthesis settings alone move the count by about half. The bar on
-# synthesized cells is kept tighter, at 1.5 x 48,000.
-size_ratio = 0.75
-
-[files]
-synth = "build/synth/results/asap7/operand_gather/base/1_2_yosys.v"
-odb = "$layout.odb"
-gds = "$layout.gds"
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/fakeram_256x64.sv"]
-
-[[mode]]
-name = "func"
-sdc = ["flow/constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/constraints/shift.sdc"]
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in and stitched by the flow after synthesis"
-
-[[allow]]
-what = "unread_input"
-names = ["req_data[14]", "req_data[15]", "req_data[24]", "req_data[25]", "req_data[26]",
-  "req_data[27]", "req_data[28]", "req_data[29]", "req_data[30]", "req_data[31]", "req_data[32]",
-  "req_data[33]", "req_data[34]", "req_data[35]", "req_data[36]", "req_data[37]", "req_data[38]",
-  "req_data[39]", "req_data[40]", "req_data[41]", "req_data[42]", "req_data[43]", "req_data[44]",
-  "req_data[45]", "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]",
-  "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]",
-  "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]",
-  "req_data[63]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]",
-  "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
-  "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
-  "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",
-  "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]",
-  "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]", "axi_wstrb[2]",
-  "axi_wstrb[3]"]
-reason = "reserved request fields and AXI write bits that no register defines, which the interface note says are ignored"
-
-[[allow]]
-what = "constant_output"
-names = ["axi_bresp[0]", "axi_rresp[0]"]
-reason = "the unit answers only OKAY (0) and SLVERR (2), so bit 0 of each response is always 0"
 
 [[fault]]
 name = "withdrawn_shape"
@@ -66,17 +10,18 @@ build = "sh tests/faults/withdrawn_shape.sh"
 command = "python3 scripts/check_macro_shape.py --kit build/kit/asap7"
 says = "fakeram_256x128"
 
-# RELEASE 1.1 GOALS
+# RELEASE 1.2 GOALS
 # Hold buffers were a sixth of release 1.0's placed cells. The placed count
-# stays within 5% of the estimate of about 48,000, and the margins below keep
-# the sign-off hold that flat timing at the quadrant needs.
+# stays within 5% of the estimate of about 48,000, spare cells included, and
+# the cell area allows release 1.1's 6,300 um2 plus the spares. The hold and
+# setup margins keep the sign-off slack that flat timing at the quadrant needs.
 [[goal]]
 figure = "placed_cells"
 max = 50400
 
 [[goal]]
 figure = "cell_area_um2"
-max = 6300
+max = 6400
 
 [[goal]]
 figure = "hold_slack_ns"

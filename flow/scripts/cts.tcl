@@ -31,6 +31,27 @@ foreach inst [$block getInsts] {
   }
 }
 
+# SPARE FLOP BRANCH
+# The spare flops take a branch of their own behind a buffer at the core's
+# centre, so that the builder gives them a tree apart. As sinks of the
+# ungated registers' tree they spread it over the whole die, and the tree
+# stage took 1,210 more hold buffers.
+set spare_branch [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_spare_flops]
+set core [$block getCoreArea]
+$spare_branch setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
+$spare_branch setPlacementStatus PLACED
+set spare_clock [odb::dbNet_create $block spare_flops_clock]
+$spare_clock setSigType CLOCK
+[$spare_branch findITerm A] connect [[$block findBTerm clk] getNet]
+[$spare_branch findITerm Y] connect $spare_clock
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $spare_clock
+  }
+}
+
 # TREE
 # The clock gates form a tree of their own, and the builder pads the ungated
 # registers' tree to the mean arrival behind the gates.
@@ -81,7 +102,8 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Taps are the nets of the ungated clk tree, walked down from the port.
+# Taps are the nets of the ungated clk tree, walked down from the port. The
+# spare flops' branch is left to them alone.
 set taps {}
 set nets [list [[$block findBTerm clk] getNet]]
 while {[llength $nets]} {
@@ -89,7 +111,8 @@ while {[llength $nets]} {
   set nets [lrange $nets 1 end]
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {![$term isInputSignal] || [[$inst getMaster] getName] ni $clock_buffers} {
+    if {![$term isInputSignal] || [[$inst getMaster] getName] ni $clock_buffers
+        || [$inst getName] eq "clkbuf_spare_flops"} {
       continue
     }
     set output [$inst getFirstOutput]

@@ -40,6 +40,9 @@ report_corners $reports/7_eco_${step}_before.rpt
 # none of the same size
 proc twin {inst step} {
   global flavours
+  if {[string match spare_* [$inst getName]]} {
+    return ""
+  }
   set master [$inst getMaster]
   if {![regexp {^(.*)_ASAP7_75t_(R|L|SL)$} [$master getName] - base flavour]} {
     return ""

@@ -15,6 +15,11 @@ switch $::env(PNR_STEP) {
     }
     buffer_ports
 
+    # SPARE CELLS
+    # Inserted after the clean-up above, which would take the spare buffers
+    # out and give every tied input a tie cell of its own.
+    source [file join [file dirname [info script]] spares.tcl]
+
     # GLOBAL PLACEMENT
     global_placement -density $place_density -timing_driven -routability_driven
     estimate_parasitics -placement

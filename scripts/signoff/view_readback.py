@@ -146,11 +146,12 @@ def clip(box, edges):
 
 
 def edge_path(box, edges):
-    """The strip from a pin to the nearest die edge, or None if it spans none.
-    A pin on the edge has an empty strip."""
+    """The strip from the nearest die edge to a pin, or None if it spans none.
+    The strip runs one grid step into the pin, so that a pin on the edge is
+    judged by its face on the edge and not by an empty strip."""
     x1, y1, x2, y2 = box
-    strips = [(x1 - edges[0], (edges[0], y1, x1, y2)), (edges[2] - x2, (x2, y1, edges[2], y2)),
-              (y1 - edges[1], (x1, edges[1], x2, y1)), (edges[3] - y2, (x1, y2, x2, edges[3]))]
+    strips = [(x1 - edges[0], (edges[0], y1, x1 + 1, y2)), (edges[2] - x2, (x2 - 1, y1, edges[2], y2)),
+              (y1 - edges[1], (x1, edges[1], x2, y1 + 1)), (edges[3] - y2, (x1, y2 - 1, x2, edges[3]))]
     distance, strip = min(strips)
     return strip if distance >= 0 else None
 
@@ -230,7 +231,8 @@ def check_lef(args, settings):
                  f"{'FAIL' if wrong or not obstructions else 'PASS'}")
 
     # Pin shapes clear on their layer, the layer's minimum spacing around
-    # them inside the block clear too, and a clear path to the die edge
+    # them inside the block clear too, and a clear path to the die edge.
+    # Every signal pin is judged on all three lines.
     spacing = {layer: snap((value,))[0] for layer, (_, _, value) in kinds.items()}
     covered, blocked, enclosed = [], [], []
     for name, pin in sorted(pins.items()):
@@ -238,7 +240,6 @@ def check_lef(args, settings):
             rects = obstructions.get(layer, set())
             if any(overlaps(box, rect) for rect in rects):
                 covered.append(f"{name} on {layer}")
-                continue
             if pin["use"] in SUPPLY.values():
                 continue
             halo = clip(bloat(box, spacing.get(layer, 0)), edges)

@@ -1,0 +1,28 @@
+include = ["signoff/operand_gather.limits.toml", "signoff/power_sources.toml", "signoff/operand_gather.design.toml"]
+
+[vars]
+# the metal-only trial on the release layout, which stays the start
+layout = "build/operand_gather/8_trial"
+
+[frozen]
+start = "build/operand_gather/7_eco.odb"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+layers = ["M8", "M9", "V8"]
+reason = "a metal-only change reconnects spare cells on the signal layers and leaves the base layers, pins, tree and power mesh as released"
+
+# RELEASE 1.2 GOALS, HELD AFTER THE TRIAL
+[[goal]]
+figure = "placed_cells"
+max = 50400
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6400
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
