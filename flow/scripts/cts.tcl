@@ -35,7 +35,9 @@ foreach inst [$block getInsts] {
 # The spare flops take a branch of their own behind a buffer at the core's
 # centre, so that the builder gives them a tree apart. As sinks of the
 # ungated registers' tree they spread it over the whole die, and the tree
-# stage took 1,210 more hold buffers.
+# stage took 1,210 more hold buffers. Eight regional branches took 600 more
+# than one branch, and hanging each spare flop on the nearest tree net
+# after the build loaded the trunk and moved the mean by 88 ps.
 set spare_branch [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] clkbuf_spare_flops]
 set core [$block getCoreArea]
 $spare_branch setLocation [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]
@@ -59,6 +61,58 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# UNGATED PADDING
+# The builder pads the ungated registers' tree with a chain of delay buffers
+# at the root until it meets the gated branches. With the spare flops' branch
+# those registers came 20 ps after the mean of all registers (9 ps in release
+# 1.1), and they hold most port registers, so 41 of them broke the port skew
+# limit (run rel-aacd299). The ungated root moves up the chain, one
+# single-load delay buffer at a time, while the ungated registers stay later
+# than ungated_tolerance.
+set ungated_tolerance 5.0   ;# ps at SS
+proc ungated_offset {} {
+  set all {}
+  set ungated {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $::macro_master} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend all $arrival
+    if {[string match *clk_regs* [get_full_name [get_nets -of_objects $pin]]]} {
+      lappend ungated $arrival
+    }
+  }
+  return [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated] - [tcl::mathop::+ {*}$all] / [llength $all]}]
+}
+
+set ungated_root [$block findInst clkbuf_regs_0_clk]
+set bypassed 0
+while {$ungated_root ne "NULL" && [set offset [ungated_offset]] > $ungated_tolerance} {
+  set input [$ungated_root findITerm A]
+  set driver {}
+  foreach term [[$input getNet] getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [[$input getNet] getITermCount] != 2} {
+    break
+  }
+  set name [$driver getName]
+  set upstream [[$driver findITerm A] getNet]
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect $upstream
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $old_net
+  estimate_parasitics -placement
+  incr bypassed
+  puts [format "ungated padding: %.1f ps after the mean, %s bypassed" $offset $name]
+}
+puts [format "ungated padding: %d delay buffers bypassed, ungated registers %.1f ps after the mean" \
+  $bypassed [ungated_offset]]
 
 # TREE NETS
 # Arrival of the rising clock, late at SS, in ps

@@ -15,6 +15,7 @@ STYLES = {
     "register file": (0x70A070, 0),
     "crossbar": (0xC08040, 0),
     "write path": (0x9070C0, 0),
+    "spare cells": (0xE0107A, 0),
     "taps": (0xD0D0D0, 0),
     "macros": (0x3050B0, 0),
     "blockages": (0xE08000, 1),
@@ -46,6 +47,7 @@ UNITS = [
     ("u_element_swizzle.", "crossbar"),
     ("u_tile_output.", "crossbar"),
     ("u_write_path.", "write path"),
+    ("spare_", "spare cells"),
 ]
 FILL = re.compile(r"^(FILLER|DECAP|TAPCELL)")
 

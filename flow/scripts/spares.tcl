@@ -10,6 +10,8 @@ set db [ord::get_db]
 set spare_tie_fanout 30
 set spare_clock [[$block findBTerm clk] getNet]
 set spare_scan_enable [[$block findBTerm scan_en] getNet]
+set spare_power [$block findNet VDD]
+set spare_ground [$block findNet VSS]
 set spare_file [file join [file dirname [info script]] .. spares islands.txt]
 
 set islands {}
@@ -70,6 +72,16 @@ dict for {island cells} $islands {
   }
   foreach net $ties {
     $net setDoNotTouch 1
+  }
+
+  # Supplies before dont_touch, which would keep global_connect off them
+  foreach cell $cells {
+    foreach term [[$block findInst [lindex $cell 0]] getITerms] {
+      switch [$term getSigType] {
+        POWER {$term connect $spare_power}
+        GROUND {$term connect $spare_ground}
+      }
+    }
   }
   foreach inst $fixed {
     $inst setDoNotTouch 1
