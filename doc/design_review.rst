@@ -151,3 +151,60 @@ the test or run that covers it. Bench runs are named by their plusargs.
        a clear, so no test can ask for more. The mutant is equivalent.
      - argued here. The sequence (clear command held across the release of
        ``rst_n``) is run by no bench test, because both outcomes are equal.
+   * - S1
+     - A plain incremental detailed route is no metal-only ECO on this
+       block. With eight changed nets it swept the whole die at about
+       20 GB and had not finished after 40 minutes (run record "ECO attempt
+       on the slew misses"), and it rewires nets that the change never
+       touched.
+     - serious
+     - ``make metal-eco`` routes only the nets whose pins the change file
+       moves. Every other net is made special, with its wires copied as
+       special wires, for the route alone, and its own wire is detached
+       and put back afterwards. A check session compares every held net's
+       wire, the M8, V8 and M9 shapes and every instance with the release
+       database, and the stage records its time and memory.
+     - the trial's ``frozen`` figures (``nets_rerouted``, ``cells_moved``,
+       ``cells_added``) and its sign-off run in rel-960e34c; the stage's
+       report ``8_trial_metal_eco.rpt``
+   * - S2
+     - A spare scan flop with its clock pin tied is on no clock, so the
+       chain stitch stops on its count of scan flops. A clocked spare flop
+       that is dont_touch stops the tree builder.
+     - serious
+     - Only the data input and the spare gates' inputs are tied. Spare flops
+       are placed fixed but not dont_touch, sinks of a clock branch that the
+       tree builder builds, and members of a chain from the start.
+     - scan shift check on the release and trial layouts; ``frozen``
+       keeping ``clock_tree`` in the trial's sign-off run; the spare check's
+       clock and chain lines (rel-960e34c)
+   * - S3
+     - Spares inserted before the placement stage's clean-up lose their
+       buffers to buffer removal, and tie fan-out repair gives every tied
+       input a tie cell of its own: about 2,500 tie cells for 1,000 spares,
+       against about 2,000 cells of room under 50,400.
+     - serious
+     - Insert after the clean-up, right before global placement, with one
+       tie cell for each 30 tied inputs of an island, counted in the spare
+       budget.
+     - the spare check's counts (80 tie cells for 1,120 spares) and the
+       ``placed_cells`` goal (rel-960e34c)
+   * - S4
+     - A trial run by hand after ``make signoff`` is not rebuilt from
+       committed files, and nothing ties its start to the signed build.
+     - serious
+     - ``make signoff`` ends with ``make trial``: the metal-only stage from
+       the build's own ``7_eco`` database, written as stage ``8_trial`` so
+       that ``7_eco`` stays the release layout and the ``frozen`` start,
+       then the trial's sign-off run and the scan shift and spare checks on
+       it.
+     - the release's clean run rel-960e34c
+   * - S5
+     - A pending row cannot stand beside SIGNOFF PASS: any pending row makes
+       the verdict SIGNOFF OPEN, and ``--release`` allows nothing open. The
+       trial configuration also has no recorded figures for its ``record``
+       check.
+     - minor
+     - A ``tool:`` row would make the release a listed miss. The trial's
+       figures are recorded with ``--record`` like the release's.
+     - the release and trial verdicts (release-960e34c, record-trial-960e34c)

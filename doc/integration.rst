@@ -3,9 +3,12 @@ Integration notes
 
 These notes are for the SM quadrant that instantiates ``operand_gather``.
 The port behaviour is in the interface note and is not repeated here. Every
-figure comes from run rel-9f51fc0 (``make signoff`` on a fresh clone of the
-release 1.1 commit ``9f51fc0``, with an empty build folder) unless another
-run is named. No quadrant-level place and route has been run, so none of these figures has been seen from the quadrant's
+figure comes from run rel-960e34c (``make signoff`` on a fresh clone of the
+release 1.2 commit ``960e34c``, with an empty build folder) unless another
+run is named. Release 1.2 is not signed off, since it misses the hold
+margin kept for the quadrant on one endpoint ("Hold margin"). Release 1.1
+(commit ``9f51fc0``, run rel-9f51fc0) is the signed-off release, and its
+notes are in that commit. No quadrant-level place and route has been run, so none of these figures has been seen from the quadrant's
 side except in the stand-in described under "Views read back".
 
 Clocks and resets
@@ -36,47 +39,49 @@ stage's SPEF and no OCV derate (own check ``clock-report``):
      - Skew
    * - ``clk``
      - SS
-     - 6,575
-     - 339.7 ps
-     - 239.9 to 390.7 ps
-     - 150.8 ps
+     - 6,655
+     - 349.7 ps
+     - 162.4 to 400.9 ps
+     - 238.5 ps
    * - ``clk``
      - TT
-     - 6,575
-     - 248.4 ps
-     - 173.0 to 289.1 ps
-     - 116.1 ps
+     - 6,655
+     - 254.9 ps
+     - 113.9 to 292.7 ps
+     - 178.8 ps
    * - ``clk``
      - FF
-     - 6,575
-     - 197.1 ps
-     - 134.7 to 232.9 ps
-     - 98.2 ps
+     - 6,655
+     - 201.8 ps
+     - 86.9 to 232.2 ps
+     - 145.3 ps
    * - ``axi_clk``
      - SS
      - 77
-     - 390.8 ps
-     - 381.0 to 405.4 ps
-     - 24.4 ps
+     - 373.2 ps
+     - 351.0 to 399.2 ps
+     - 48.2 ps
    * - ``axi_clk``
      - TT
      - 77
-     - 288.7 ps
-     - 281.6 to 301.5 ps
-     - 19.9 ps
+     - 274.2 ps
+     - 258.9 to 291.8 ps
+     - 32.9 ps
    * - ``axi_clk``
      - FF
      - 77
-     - 228.4 ps
-     - 221.3 to 240.2 ps
-     - 18.9 ps
+     - 216.0 ps
+     - 204.6 to 229.0 ps
+     - 24.4 ps
 
 The ``clk`` skew includes the swizzle's select registers, which are clocked
 early on purpose. Their gate takes a tree net that arrives about 100 ps
-before the clock's mean (at the tree stage, a net due at 207.3 ps against the gate's 311.0 ps at SS), so that the select decode into the lane
+before the clock's mean (at the tree stage, a net due at 224.1 ps against the gate's 315.8 ps at SS), so that the select decode into the lane
 groups' multiplexers meets setup. Without that group the ``clk`` skew is
-set by the tree and the hold buffers. The port budgets below count from the
-mean arrival, so the early group does not move them.
+set by the tree and the hold buffers. The 80 spare flops (``clkbuf_spare_flops``
+branch) arrived 30 to 50 ps after the mean at the tree stage, on placement
+estimates. The port budgets below count from the mean arrival, so neither
+group moves them.
 
 Port timing
 -----------
@@ -124,45 +129,45 @@ sign-off's by a few picoseconds:
      - Hold at SS
      - Hold at FF
    * - ``req_*`` inputs
-     - +168.3 ps
-     - +28.9 ps
-     - +10.2 ps
+     - +167.3 ps
+     - +27.9 ps
+     - +2.0 ps
    * - ``req_ready``
-     - +248.4 ps
-     - +154.2 ps
-     - +79.2 ps
+     - +242.6 ps
+     - +157.9 ps
+     - +80.3 ps
    * - ``wb_*`` inputs
-     - +114.0 ps
-     - +34.0 ps
-     - +14.0 ps
+     - +109.6 ps
+     - +24.5 ps
+     - +5.0 ps
    * - ``tile_credit``
-     - +252.2 ps
-     - +50.9 ps
-     - +24.1 ps
+     - +235.0 ps
+     - +60.5 ps
+     - +26.5 ps
    * - ``tile_*`` outputs
-     - +305.8 ps
-     - +78.2 ps
-     - +34.8 ps
+     - +307.4 ps
+     - +82.2 ps
+     - +36.4 ps
    * - ``axi_*`` inputs
-     - +511.5 ps
-     - +28.1 ps
-     - +7.6 ps
+     - +562.7 ps
+     - +17.1 ps
+     - +6.0 ps
    * - ``axi_*`` outputs
-     - +702.1 ps
-     - +85.5 ps
-     - +37.5 ps
+     - +677.6 ps
+     - +86.7 ps
+     - +38.4 ps
    * - ``scan_in``, ``scan_en``
-     - +189.9 ps
-     - +27.7 ps
-     - +11.8 ps
+     - +203.5 ps
+     - +29.6 ps
+     - +9.5 ps
    * - ``rst_n``
-     - +82.5 ps
-     - +48.4 ps
-     - +15.0 ps
+     - +80.7 ps
+     - +36.9 ps
+     - +9.5 ps
    * - ``axi_rst_n``
-     - +511.5 ps
-     - +72.3 ps
-     - +19.4 ps
+     - +569.0 ps
+     - +60.5 ps
+     - +20.5 ps
 
 Hold margin
 -----------
@@ -177,29 +182,29 @@ Sign-off reads these worst slacks inside the block, in both modes:
      - Hold
      - Hold endpoints under +6 ps
    * - SS
-     - +14.1 ps
-     - +23.8 ps
+     - +10.3 ps
+     - +20.7 ps
      - none
    * - TT
-     - +177.3 ps
-     - +17.0 ps
+     - +181.8 ps
+     - +12.0 ps
      - none
    * - FF
-     - +238.3 ps
-     - +7.4 ps
-     - none
+     - +247.3 ps
+     - +1.7 ps
+     - one, ``req_data[22]`` into ``u_request_decoder.tag[6]``
 
 Flat timing at the quadrant reads hold inside a block about 4 to 6 ps worse
-than the block alone. The block keeps at least +6 ps at every corner for
-that, which leaves the quadrant's flat run at 0 ps or better inside the
-block. Global route repairs hold to a margin for each class of endpoint
-(scan hops across clock leaves 22 ps, scan hops on one leaf and endpoints
-held from a port 12 ps, registers and macro inputs 18 ps, derived in the
-plan), and the ECO stage to 8 ps where a slower twin exists. The worst
-hold, +7.4 ps at FF, is on ``req_data[0]`` into
-``u_request_decoder.base[0]``; release 1.0 kept +10.8 ps with 9,302 hold
-buffers, release 1.1 keeps +7.4 ps with 3,728 (run record "Hold-buffer
-recovery").
+than the block alone. The block is meant to keep at least +6 ps at every
+corner for that, which would leave the quadrant's flat run at 0 ps or
+better inside the block. Global route repairs hold to a margin for each
+class of endpoint (scan hops across clock leaves 22 ps, scan hops on one
+leaf and endpoints held from a port 12 ps, registers and macro inputs
+18 ps, derived in the plan), and the ECO stage to 8 ps where a slower twin
+exists. Release 1.2 misses that margin on one endpoint: ``req_data[22]``
+into ``u_request_decoder.tag[6]`` keeps +1.7 ps at FF, and the next is
++6.6 ps. The quadrant must time that input with flat timing, or take
+release 1.1, which keeps +7.4 ps with 3,728 hold buffers (run rel-9f51fc0).
 
 Power and IR drop
 -----------------
@@ -214,18 +219,18 @@ Power and IR drop
      - Source
    * - Sustained workload, TT
      - 89.1 mW
-     - 28.8 mW
-     - 118.0 mW
+     - 29.6 mW
+     - 118.7 mW
      - sign-off power check, with 2.5 mW a macro added to Liberty's
    * - Sustained workload, TT
      - 47.9 mW
-     - 30.7 mW
-     - 78.7 mW
+     - 31.4 mW
+     - 79.4 mW
      - own check ``idle-power``, Liberty only
    * - Idle, TT
      - 47.9 mW
-     - 1.5 mW
-     - 49.4 mW
+     - 1.9 mW
+     - 49.9 mW
      - own check ``idle-power``, Liberty only
 
 The block's own static IR drop at TT with the sustained workload is
@@ -264,13 +269,42 @@ Test
 - ``scan_en`` high selects scan shift in every flop, opens every clock gate
   and holds the register file's chip enables low. It must be low in
   functional operation.
-- There are 16 chains. Chains 0 to 14 are on ``clk`` with 437 or 438 flops
-  each, and chain 15 is on ``axi_clk`` with 77 flops. ASAP7's scan
+- There are 16 chains. Chains 0 to 14 are on ``clk`` with 442 or 443 flops
+  each, the 80 spare flops among them, and chain 15 is on ``axi_clk`` with
+  77 flops. ASAP7's scan
   flop has only an inverting output, so a chain inverts at each flop, and a
   bit leaves ``scan_out`` inverted when the chain length is odd.
 - The chains are stitched after the clock tree, leaf by leaf, so that
   neighbours in a chain share a clock buffer where they can. The order of
   each chain is in ``reports/scan_chain_order.rpt`` of the build.
+
+Spare cells
+-----------
+
+From release 1.2 the block holds 1,120 spare cells in 67 islands, tied off
+and placed fixed, for fixes after tape-out that change metal only. Every
+functional register stands within 20 um of an island that holds a spare
+flop and one gate of every kind (inverter, buffer, NAND2, NOR2, AOI21,
+OAI21, AOI22, OAI22, XOR2, XNOR2 and an AO22 for a hold multiplexer), all
+LVT. The plan's section "Spare cells" gives the model and the contents.
+
+- ``spares/inventory.tsv`` in the hand-off lists every spare with its
+  island, instance, cell, place, orientation and whether a change has used
+  it. A fix is planned from it: the nearest free spares of the kinds that
+  the fix needs, and their island's tie cell, whose net each input leaves.
+  ``spares/check.rpt`` is the spare check on the released layout.
+- Spare gate inputs and spare flop D pins are tied low, and gate outputs
+  are open. The quadrant's own spare-cell tools must leave them so, and
+  must not remove, resize or fill over them.
+- Spare flops are clocked from ``clkbuf_spare_flops``, a branch of the
+  ``clk`` tree of their own, and sit in the scan chains. A fix that uses one
+  leaves the tree's sinks and the 16 chains as they are.
+- A fix is made with ``make metal-eco ECO=eco/NAME.tcl`` on the signed-off
+  build, which reconnects the spares and routes only the touched nets, and
+  is signed off with a configuration like
+  ``signoff/operand_gather_eco_trial.toml``, whose ``[frozen]`` table keeps
+  the base layers, pins, outline, clock tree and the M8, V8 and M9 mesh.
+  The views of the changed layout must then be written again.
 
 Hand-off views
 --------------
@@ -301,7 +335,7 @@ that made it.
      - ``view-readback`` (flat reference), sign-off
    * - ``views/operand_gather_{SS,TT,FF}.spef``
      - sign-off's extraction at each corner; the three files are the same
-       (one hash in the ``MANIFEST`` of rel-9f51fc0), since the kit's
+       (one hash in the ``MANIFEST`` of rel-960e34c), since the kit's
        extraction rules have one RC corner
      - sign-off timing; ``view-readback`` reads the flow's SPEF
    * - ``views/operand_gather_{func,shift}.sdc``
@@ -370,13 +404,13 @@ are one conductor), the block pins reached on each edge and layer, and the
 straps under a stripe. Its fault ``trial_wire_cut`` removes the routing of
 four nets and must make it fail.
 
-On the release 1.1 layout (run rel-9f51fc0) the trial routed all 2,294
+On the release 1.2 layout (run rel-960e34c) the trial routed all 2,294
 nets with no router violation after 5 passes and no unconnected pin. It
 reached 517 block pins on M4 and 516 on M6 on the west edge, 518 and 518
 on the east edge, 72 on M5 and 71 on M7 on the south edge and 33 and 33 on
 the north edge, and each rail's 36 straps lay under a stripe, with the
-rail's wiring one conductor. Release 1.0.1, whose layout is release 1.0's,
-gave the same lines (run rel-b3f0829).
+rail's wiring one conductor. Release 1.1 (run rel-9f51fc0) and release
+1.0.1, whose layout is release 1.0's (run rel-b3f0829), gave the same lines.
 
 Views read back
 ---------------
@@ -423,8 +457,8 @@ late and early library (in OpenSTA, ``read_liberty -max`` and
   reduced with the port load in place, so with it every clock-to-output arc
   counted the 3 fF twice (9 ps at SS).
 
-On the release layout (run rel-9f51fc0) all 54 comparisons are within the
-bound. The worst differences at each corner, Liberty slack minus flat
+On the release 1.2 layout (run rel-960e34c) all 54 comparisons are within
+the bound. The worst differences at each corner, Liberty slack minus flat
 slack:
 
 .. list-table::
@@ -434,20 +468,20 @@ slack:
      - Worst difference
      - Where
    * - SS
-     - +0.57 ps
-     - hold at the reset inputs
+     - +2.24 ps
+     - setup at the ``axi_*`` inputs
    * - TT
-     - +1.66 ps
-     - setup at ``req_ready``
+     - +1.62 ps
+     - setup at the ``axi_*`` inputs
    * - FF
-     - +0.47 ps
-     - setup at ``req_ready``
+     - +1.79 ps
+     - setup at the ``axi_*`` inputs
 
 Hold at the reset inputs, which scalar models read 12.85 ps low at SS on
 release 1.0's layout (run record "Check tables over the input edge"), reads
-216.77 ps against 216.20 ps flat. The clock insertion that the Liberty
-implies matches the clock report within 4.8 ps at SS, 0.6 ps at TT and
-2.8 ps at FF (bound 8 ps).
+201.12 ps against 200.79 ps flat. The clock insertion that the Liberty
+implies matches the clock report within 4.1 ps at SS, 1.0 ps at TT and
+3.0 ps at FF (bound 8 ps).
 
 Not run
 -------

@@ -259,18 +259,20 @@ the core and die with these numbers.
    * - Utilization at placement
      - 53.8%
 
-The clock tree, hold buffers and repair take the utilization of the routed
-layout to 55.3%.
+The clock tree, hold buffers, repair and spare cells take the utilization of
+the routed layout to 56.1% (run rel-960e34c).
 
 Sizes
 ~~~~~
 
 The estimate was 48,000 cells. Synthesis gives about 40,700 at eight full
 swizzle groups (run clean-3391a2d: 40,723). The routed layout of release
-1.1 holds 48,372 placed cells in sign-off's count, which leaves out the
-5,317 tap cells, and 53,689 in the flow's count, with the clock tree,
-fanout and hold buffers (run rel-9f51fc0). Of those, 3,728 are hold
-buffers. Release 1.0 held 53,945 placed cells, 59,262 in the flow's count,
+1.2 holds 49,987 placed cells in sign-off's count, which leaves out the
+5,317 tap cells, and 55,304 in the flow's count, with the clock tree,
+fanout and hold buffers and the 1,120 spare cells (run rel-960e34c). Of
+those, 4,232 are hold buffers, and the standard cells take 6,365.3 um^2.
+Release 1.1 held 48,372 placed cells (53,689 in the flow's count), 3,728
+of them hold buffers, in 6,194.1 um^2 (run rel-9f51fc0). Release 1.0 held 53,945 placed cells, 59,262 in the flow's count,
 9,302 of them hold buffers (run rel-9ab5428); the difference is the
 hold-buffer recovery under "Budgets". Fewer full swizzle groups raise the
 count, because the rotate
@@ -414,6 +416,12 @@ sign-off at FF stays under its margin: 7.8 ps on hops on one leaf, 16.3 ps
 on hops across leaves, 10.7 ps on port-held endpoints, 13.6 ps on registers
 and 11.5 ps on macro inputs.
 
+Release 1.2 (run rel-960e34c), with the spare cells and their clock
+branch, leaves 4,232 hold buffers (990 only on scan inputs) and reads
++20.7, +12.0 and +1.7 ps at SS, TT and FF. The FF figure misses the 6 ps
+on one port-held endpoint, ``req_data[22]`` into
+``u_request_decoder.tag[6]`` (see "Spare cells").
+
 The last misses on the routed layout are closed by swapping cells to their same-size
 twins of another threshold voltage (the ECO stage, hold up to 8 ps), which
 leaves placement and wires as they are.
@@ -432,3 +440,189 @@ fan-out alone, so the per-group registers were not taken.
 Inputs: a request leaves about 450 ps and a writeback about 400 ps to reach
 a register, so both are registered at the edge. The tile outputs leave about
 530 ps from the output register.
+
+Spare cells
+-----------
+
+From release 1.2 the block carries spare gates and flops in its base layers,
+so that a small functional fix after tape-out needs new metal masks only.
+The spares are tied off and fixed in place, and a fix reconnects them in the
+metal-only ECO stage (``make metal-eco``).
+
+ECO model
+~~~~~~~~~
+
+We size the spares for the fixes that a unit of this kind most often needs,
+each within one unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fix
+     - Example
+     - Spares
+   * - Changed condition
+     - the sequencer issues only when one more credit is held
+     - 3 to 5 of NAND2, NOR2, AOI21, OAI21, one or two inverters
+   * - Status bit or register field
+     - a sticky error bit in STATUS, set by an event and cleared by a write
+     - one flop, a hold multiplexer (AO22 and an inverter), a read gate
+       (AOI22 or NAND2)
+   * - Counter bit
+     - one more bit on an event or credit counter
+     - one flop, XOR2 or XNOR2 for the increment, NAND2 or NOR2 for the
+       carry, a hold multiplexer
+
+ASAP7 has no two-input multiplexer cell, so the hold multiplexer is an
+``AO22`` with an inverter on its select. The model needs no clock gate: a
+spare flop holds its value through its own multiplexer and is clocked in
+every cycle. Inverting gates serve most conditions, which is why the islands
+hold NAND, NOR, AOI and OAI gates even though synthesis maps most logic to
+AND2, AO21 and OA21 (12.2, 11.8 and 10.0% of the 40,723 synthesized cells).
+
+Contents
+~~~~~~~~
+
+A standard island holds one fix of the model, and a counter of two bits
+takes a large island or two standard ones:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Cell
+     - Standard island
+     - Large island
+   * - Inverter
+     - ``INVx2``
+     - 2
+     - 4
+   * - Buffer
+     - ``BUFx2``
+     - 1
+     - 2
+   * - NAND2, NOR2
+     - ``NAND2x1``, ``NOR2x1``
+     - 1 each
+     - 2 each
+   * - AOI21, OAI21, AOI22, OAI22
+     - ``x1``
+     - 1 each
+     - 2 each
+   * - XOR2, XNOR2
+     - ``XOR2x2``, ``XNOR2x2``
+     - 1 each
+     - 2 each
+   * - Hold multiplexer
+     - ``AO22x1``
+     - 1
+     - 2
+   * - Scan flop
+     - ``SDFHx1``
+     - 1
+     - 2
+   * - Tie-low cell
+     - ``TIELOx1``
+     - 1
+     - 2
+   * - Cells, area
+     -
+     - 14, 1.750 um^2
+     - 28, 3.499 um^2
+
+Every spare is LVT. The threshold voltage cannot change in a metal-only fix,
+and a fix's path reaches its island and back over up to 40 um of extra
+wire, on units whose worst paths have about 14 ps of setup slack. LVT is
+also the flavour of every functional flop. The drive of ``x1`` and ``x2``
+covers the few loads that a fix drives. Each island's tied inputs (30 in a
+standard island) are filled onto its tie cells up to the flow's fanout limit
+of 30.
+
+Islands
+~~~~~~~
+
+``scripts/spare_islands.py`` places the islands on the floorplan and writes
+every spare's cell and place to ``flow/spares/islands.txt`` (``make
+spare-plan``, committed with its generator). Islands are chosen greedily
+until every free site of the core, sampled every 1 um along every fourth
+row, lies within 19.3 um (Manhattan) of an island's centre. A site is at
+most about 0.7 um from a sample, so a register's centre stands within about
+20 um of a complete island wherever placement puts it, and the spare check
+measures the distance on the layout. The channels
+and the west strip are narrow, so the cover needs 67 islands. The 13 islands
+(a fifth) with the most standard-cell area within reach in release 1.1's
+placement are large: eleven in the crossbar and the east half of the band,
+and two at the writeback edge. Islands keep two rows and 20 sites apart, and
+cells within an island two sites apart for pin access.
+
+The spares are 1,120 cells and 140.0 um^2, 2.2% of the standard-cell area
+against the 1.5% asked for. The placed-cell goal of 50,400 allows for them,
+and the cell-area goal moves from release 1.1's 6,300 to 6,400 um^2.
+
+Insertion, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The placement stage inserts the spares after its netlist clean-up (buffer
+  removal, tie fan-out repair, port buffers) and right before global
+  placement. Inserted earlier, the spare buffers would be removed and every
+  tied input would get a tie cell of its own.
+- Every spare is placed fixed. Gates, tie cells and tie nets are
+  dont_touch, so no repair or ECO swap can resize, move or use them. The
+  ECO stage's threshold-voltage swap skips every ``spare_*`` cell too.
+- Spare flops are not dont_touch, since the tree builder and the chain
+  stitch must connect them. They keep their size because every scan flop
+  is dont_use for the resizer.
+- Each spare gate input and each spare flop's D is on a tie cell of its
+  own island, and gate outputs are left open. The spare flops' SE is on
+  ``scan_en``.
+- The spare flops are sinks of a clock branch of their own behind
+  ``clkbuf_spare_flops`` at the core's centre, which the tree builder
+  builds as a tree apart. As sinks of the ungated registers' tree they
+  spread that tree over the whole die: the tree stage then took 4,068 hold
+  buffers against 2,858 in release 1.1, and global route 5,380 against
+  3,728 (trial s1). Eight regional branches took 3,591 at the tree stage
+  (trial s3), and hanging each spare flop on the nearest tree net after the
+  build loaded the trunk and moved the mean arrival 88 ps later (trial s4).
+- The builder pads the ungated registers' tree with a chain of delay
+  buffers at its root until it meets the gated branches. Beside the spare
+  branch it added one buffer more than in release 1.1, so those registers,
+  which hold most port registers, came about 20 ps after the mean of all
+  registers (9 ps in release 1.1). Run rel-aacd299 then failed port skew
+  (52.9 ps against 46.9) and hold at FF (-2.2 ps on a port-held request
+  register). The tree stage now moves the ungated root up the delay chain
+  while those registers arrive more than 5 ps after the mean: one buffer,
+  from 13.5 ps after the mean to 8.4 ps before it, with 2,781 hold buffers
+  at the tree stage (trial s5).
+- The spare flops are stitched into the 15 ``clk`` chains with the
+  functional flops, by position and again by clock leaf after the tree.
+  The own scan checks count them as chain members: the scan shift check
+  shifts through every flop that ``scan_chains.rpt`` lists, spares
+  included, and the floorplan check counts 6,639 ``clk`` scan flops, 80 of
+  them spares. A fix that takes a spare flop leaves it in its chain, so the
+  16 chains stay whole.
+
+Metal-only ECO stage
+~~~~~~~~~~~~~~~~~~~~
+
+A plain incremental detailed route on this block swept the whole die and
+did not finish (run record "ECO attempt on the slew misses"), so ``make
+metal-eco ECO=eco/NAME.tcl`` routes only what a change touches:
+
+- The change file reconnects pins of placed cells with ``eco_disconnect``,
+  ``eco_connect`` and ``eco_new_net``. The stage fails if any instance's
+  master, place, orientation or status differs afterwards, so a change can
+  never add, move, resize or swap a cell.
+- A net whose pins changed is touched, and its wires are removed. Every
+  other net is made special for the route, with its wires copied as
+  special wires. Its own wire and guides are detached, because the
+  detailed router deletes the wires and reads the guides of special nets
+  too, and are put back afterwards.
+- The global and detailed routers then route only the touched nets, on the
+  flow's layers, on 8 threads. The router's pin access catalog is cleared
+  first, since ``7_eco`` mixes access points from the first route with
+  new ones, and writing them back failed.
+- A check session compares the written database with ``7_eco``: every
+  instance, every held net's wire, guides and flags, and the M8, V8 and M9
+  shapes, and that each touched net is one conductor with every pin on it.
+  The stage writes its database, DEF, netlist, SPEF and GDS as ``8_NAME``,
+  so ``7_eco`` stays the release layout, and reports its time and memory.

@@ -342,3 +342,63 @@ taps, fill excluded.
      - 53,689
      - 6,349
      - same (record renewed; release: SIGNOFF PASS, lock compared, goals held; 15 of 15 faults caught)
+   * - s1, s2, s3, s5 (release 1.2 trials, spare flop clock; s4 stopped at the tree stage)
+     - global route
+     - +22.8, +25.6, -30.0, +24.1
+     - 0, 0, -102.9, 0
+     - +11.0, +9.6, +11.8, +11.9 (FF, estimate)
+     - 0 in s1, s2 and s5 (s3 not read)
+     - 
+     - 56,390, 55,068, 55,994, 55,221
+     - 6,603, 6,505, 6,575, 6,517
+     - `Spare cells and the metal-only stage <14-spares.rst>`_
+   * - rel-aacd299 (make signoff, clean clone, first release 1.2 candidate)
+     - routed, ECO, filled, GDS, views, SIGNOFF FAIL
+     - +26.8
+     - 0
+     - -2.2
+     - 0
+     - 0
+     - 55,151
+     - 6,508
+     - `Spare cells and the metal-only stage <14-spares.rst>`_ (port skew 52.9 ps, hold, 2,080 spare supply pins open)
+   * - trial-aacd299 (metal-only trial on a copy of that build, some checks)
+     - 8_trial
+     - +26.8
+     - 0
+     - -2.4
+     - 0
+     - 
+     - 55,151
+     - 6,508
+     - same (frozen, equiv, lvs, routing pass; slack fails as in the release)
+   * - rel-960e34c (make signoff, clean clone of the release 1.2 commit beside the locked limits)
+     - routed, ECO, filled, GDS, views, metal-only trial, SIGNOFF FAIL (goals: hold; record)
+     - +10.3
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 55,304
+     - 6,520
+     - `Spare cells and the metal-only stage <14-spares.rst>`_ (every sign-off check passes; all own checks pass)
+   * - rel-960e34c, trial configuration (8_trial, in the same run)
+     - metal-only trial, SIGNOFF FAIL (goals: hold; record)
+     - +10.3
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 55,304
+     - 6,520
+     - same (frozen passes: 0 cells added or moved, 12 nets rerouted)
+   * - record-960e34c, record-trial-960e34c, release-960e34c, faults-960e34c (on the rel-960e34c build)
+     - same layout
+     - +10.3
+     - 0
+     - +1.7
+     - 0
+     - 0
+     - 55,304
+     - 6,520
+     - same (records: SIGNOFF OPEN on the hold goal; release: SIGNOFF FAIL on it, 29 checks passed with the lock compared; 16 of 16 faults caught)

@@ -9,7 +9,7 @@ a rotate at 128-bit granularity and a 16-bit element swizzle assemble the
 tiles, and tiles leave on a credit-based port. Writeback enters as whole
 registers, and configuration and counters sit behind AXI4-Lite.
 
-![placement of the release 1.1 layout](runs/img/13_units.png)
+![placement of the release 1.2 layout](runs/img/14_units.png)
 
 The macros (blue) stand in a south and a north row, each pair facing over
 a pin channel that holds its banks' address and data registers (green).
@@ -17,54 +17,103 @@ The band between the rows carries read data east and write data to the
 banks, with the writeback registers (purple) at the west edge. The
 crossbar takes the east of the block: the rotate, swizzle and tile output
 registers (orange) around the swizzle's multiplexers, the grey mass in the
-east half of the band. Grey cells are logic and buffers, whose names
-synthesis flattens, so only registers are coloured by unit. Run
-rel-9f51fc0, drawn by `flow/scripts/layout_picture.py --units` from the ECO
-stage's DEF (`make signoff` writes it as
-`build/operand_gather/reports/7_eco_units.png`).
+east half of the band. The 67 islands of spare cells are magenta. Grey
+cells are logic and buffers, whose names synthesis flattens, so only
+registers are coloured by unit. Run rel-960e34c, drawn by
+`flow/scripts/layout_picture.py --units` from the ECO stage's DEF (`make
+signoff` writes it as `build/operand_gather/reports/7_eco_units.png`).
 
-**Release 1.1** is commit `9f51fc0`. Run rel-9f51fc0 is `make signoff` on
-a fresh clone of that commit beside the locked limits, with an empty build
-folder. The release run on its build, release-9f51fc0, reads **SIGNOFF
-PASS** with the locked limits compared and the release goals held (see
-"Releases"). The figures below are rel-9f51fc0's unless the run column
-names another. Records are in [runs/](runs/runs.rst), and "own" rows are
-the project's scripts (`make own-checks`).
+**Release 1.2** is commit `960e34c`, and it is **not signed off**. Run
+rel-960e34c is `make signoff` on a fresh clone of that commit beside the
+locked limits, with an empty build folder. Every sign-off check passed,
+but the project's hold goal of +6 ps is missed at FF on one port-held
+endpoint (+1.7 ps, `req_data[22]` to `u_request_decoder.tag[6]`), which
+stands in `signoff/pending` (see "Releases" and "Closed and open").
+Release 1.1 (commit `9f51fc0`) remains the signed-off release. The figures
+below are rel-960e34c's unless the run column names another. Records are
+in [runs/](runs/runs.rst), and "own" rows are the project's scripts (`make
+own-checks`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | rel-9f51fc0, bench `test=workload` |
-| Transposed rate | full rate (1,000 beats per 1,000 cycles) | 1,000 | rel-9f51fc0, bench `test=workload` |
-| Latency, request to first beat | at most 8 cycles | 7 | rel-9f51fc0, bench `test=workload` |
-| Synthesized cells | about 48,000, at most 72,000 | 40,723 | rel-9f51fc0 |
-| Placed cells in the routed layout, taps and fill excluded | about 48,000; release goal at most 50,400 | 48,372 (53,689 in the flow's count, with taps) | rel-9f51fc0 |
-| Hold buffers | | 3,728 (release 1.0: 9,302) | holdrep-9f51fc0 |
-| Standard-cell area | release goal at most 6,300 um^2 | 6,194.1 um^2 (release 1.0: 6,599.2) | rel-9f51fc0 |
-| Die area, fixed at RTL freeze | 33,200 to 33,240 um^2 | 33,230 um^2 (222.156 x 149.58 um) | rel-9f51fc0 |
-| Utilization | 53% at the outline | 53.8% placed at freeze (place-4), 55.6% routed | rel-9f51fc0 |
-| Setup, SS 0.63 V 100 C, 5% OCV | met; release goal +10 ps | +14.1 ps | rel-9f51fc0 |
-| Hold, SS, TT and FF, both modes | met, +6 ps kept for flat timing | +23.8, +17.0, +7.4 ps | rel-9f51fc0 |
-| Port skew, `clk` at SS | at most 46.9 ps | 37.0 ps | rel-9f51fc0 |
-| Clock-pin slew at TT | at most 60 ps | 51.2 ps | rel-9f51fc0 |
-| Data-pin slew | Liberty's 320 ps | no pin over | rel-9f51fc0 |
-| Buffer at every switching port | every port | passed | rel-9f51fc0 |
-| SLVT share | at most 35% | 6.1% | own, rel-9f51fc0 |
-| Sustained power at TT | | 118.0 mW (89.1 mW macros) | rel-9f51fc0 |
-| Idle power, standard cells, share of full load | at most 15% | 4.7% (1.45 of 30.71 mW) | own, rel-9f51fc0 |
-| Static IR drop, fed at bump sites 50 um apart | at most 3% per rail | 1.13% VDD, 1.11% VSS | rel-9f51fc0 |
-| Control outputs known after reset | none unknown | none, RTL and netlist | own, rel-9f51fc0 |
-| Scan shift through 16 chains | every chain | 16 of 16 | own, rel-9f51fc0 |
-| Line and branch coverage | at least 90% | 98.7% and 98.0% | rel-9f51fc0 (and in CI) |
-| DRC, LVS | clean | passed | rel-9f51fc0 |
-| Hand-off views read back | Liberty within 5 ps of flat timing at SS, TT and FF | all 54 comparisons within; worst +1.66 ps (TT) | own, rel-9f51fc0 |
-| Abstract: no obstruction over a pin, a clear path from the edge | every pin | 2,278 signal pins and 72 straps clear | own, rel-9f51fc0 |
-| Routing trial from the abstract | every edge, pin layer and rail | 2,294 nets, 0 violations, 0 unconnected | own, rel-9f51fc0 |
+| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | rel-960e34c, bench `test=workload` |
+| Transposed rate | full rate (1,000 beats per 1,000 cycles) | 1,000 | rel-960e34c, bench `test=workload` |
+| Latency, request to first beat | at most 8 cycles | 7 | rel-960e34c, bench `test=workload` |
+| Synthesized cells | about 48,000, at most 72,000 | 40,723 | rel-960e34c |
+| Placed cells in the routed layout, taps and fill excluded | about 48,000; release goal at most 50,400 | 49,987 with 1,120 spares (55,304 in the flow's count, with taps) | rel-960e34c |
+| Hold buffers | | 4,232 (release 1.1: 3,728) | rel-960e34c, `hold_buffers.py` |
+| Standard-cell area | release goal at most 6,400 um^2 | 6,365.3 um^2 with 140.0 um^2 of spares (release 1.1: 6,194.1) | rel-960e34c |
+| Spare cells | at least 1.5% of the standard-cell area; every register within 20 um of a complete island | 2.20%; 19.60 um at most | own, rel-960e34c |
+| Die area, fixed at RTL freeze | 33,200 to 33,240 um^2 | 33,230 um^2 (222.156 x 149.58 um) | rel-960e34c |
+| Utilization | 53% at the outline | 53.8% placed at freeze (place-4), 56.1% routed | rel-960e34c |
+| Setup, SS 0.63 V 100 C, 5% OCV | met; release goal +10 ps | +10.3 ps | rel-960e34c |
+| Hold, SS, TT and FF, both modes | met; release goal +6 ps kept for flat timing | +20.7, +12.0, **+1.7 ps** (goal missed at FF) | rel-960e34c |
+| Port skew, `clk` at SS | at most 46.9 ps | 46.7 ps | rel-960e34c |
+| Clock-pin slew at TT | at most 60 ps | 45.7 ps | rel-960e34c |
+| Data-pin slew | Liberty's 320 ps | no pin over | rel-960e34c |
+| Buffer at every switching port | every port | passed | rel-960e34c |
+| SLVT share | at most 35% | 5.9% | own, rel-960e34c |
+| Sustained power at TT | | 118.7 mW (89.1 mW macros) | rel-960e34c |
+| Idle power, standard cells, share of full load | at most 15% | 6.2% (1.94 of 31.42 mW) | own, rel-960e34c |
+| Static IR drop, fed at bump sites 50 um apart | at most 3% per rail | 1.13% VDD, 1.11% VSS | rel-960e34c |
+| Control outputs known after reset | none unknown | none, RTL and netlist | own, rel-960e34c |
+| Scan shift through 16 chains | every chain | 16 of 16, spare flops included | own, rel-960e34c |
+| Line and branch coverage | at least 90% | 98.7% and 98.0% | rel-960e34c (and in CI) |
+| DRC, LVS | clean | passed | rel-960e34c |
+| Hand-off views read back | Liberty within 5 ps of flat timing at SS, TT and FF | all 54 comparisons within; worst 2.24 ps | own, rel-960e34c |
+| Abstract: no obstruction over a pin, a clear path from the edge | every pin | 2,278 signal pins and 72 straps clear on all three pin lines | own, rel-960e34c |
+| Routing trial from the abstract | every edge, pin layer and rail | 2,294 nets, 0 violations, 0 unconnected | own, rel-960e34c |
+| Metal-only trial | only the touched nets rerouted, base layers kept | 12 nets rerouted, the change file's 12; 0 cells added, moved, removed or resized; `frozen` passed |  rel-960e34c, trial configuration |
 
 ## Releases
 
 Each release is built by `make signoff` from its commit, beside the locked
 limits, with an empty build folder; its release verdict is
 `signoff run signoff/operand_gather.toml --release` on that build.
+
+### Release 1.2: spare cells and the metal-only stage (not signed off)
+
+Commit `960e34c`; `2673ef9` after it adds the pending rows, and the commits
+after that change only the sign-off record and documents. The RTL,
+testbench, constraints and outline are release 1.1's. The layout carries
+1,120 spare cells in 67 islands (140.0 um^2, 2.20% of the standard-cell
+area), placed fixed and tied off before global placement, with the spare
+flops on a clock branch of their own and in the scan chains; every
+functional register stands within 19.60 um of a complete island. `make
+metal-eco` reconnects spares and routes only the touched nets, and `make
+signoff` ends with a trial of it (`eco/trial.tcl`): two spare inverters in
+series on a crossbar register's output, a request decoder `OAI21`
+rebuilt from a spare, and a beat sequencer credit register cloned into a
+spare flop that takes two of its five loads
+([run record](runs/14-spares.rst), with the before-and-after table).
+
+- Run rel-960e34c (`make signoff THREADS=8` on a fresh clone, 98 minutes): every sign-off check passed. The goals check failed on hold
+  (+1.7 ps at FF against +6 ps, one port-held endpoint) and `record` on
+  the area, which the spares moved. All nine own checks passed, the spare
+  check and the view read-back on all three pin lines among them, and the
+  hand-off holds 38 files with the spare inventory.
+- The metal-only trial in that run rerouted its 12 nets with 0 router
+  violations in 1 minute 55 seconds at 5.9 GB, and compared 50,588 held
+  routed nets and the M8, V8 and M9 shapes with the release layout, all
+  equal. Its sign-off run passed every check, `frozen` included
+  (`cells_added` 0, `cells_moved` 0, `nets_rerouted` 12), and failed the
+  same hold goal (+1.7 ps) and `record`. The scan shift check passed on
+  all 16 chains of the trial netlist.
+- Runs record-960e34c and record-trial-960e34c (`--record` on that build,
+  tree of `2673ef9`) renewed `runs/signoff.csv` for both configurations,
+  committed as `07754e3`. Each read SIGNOFF OPEN, 28 checks passed with
+  the lock compared and only the pending hold goal open.
+- Run release-960e34c (`--release` on that build, tree of `07754e3`):
+  **SIGNOFF FAIL**, 29 checks passed with the lock compared, `record`
+  included; the goals check fails on the open hold row, which the release
+  bars do not allow.
+- Run faults-960e34c (`make own-faults THREADS=4` on that build): 16 of
+  16 faults caught, `spare_island_removed` and the abstract fault failing
+  all three pin lines among them.
+- The earlier candidate rel-aacd299 failed port skew (52.9 ps), hold
+  (-2.2 ps at FF) and the grid check (2,080 spare supply pins open).
+  `960e34c` mends the grid and port skew and brings that endpoint to
+  +1.7 ps (run record, "Failed candidate rel-aacd299").
 
 ### Release 1.1: hold-buffer recovery
 
@@ -149,15 +198,27 @@ full-size RTL with `FULL_SWIZZLE_GROUPS` = 8 (frozen at `6227e6d`), the
 bench with coverage and mutants, the kit set-up without the withdrawn
 256x128 macro, synthesis, the constraints for both modes, the outline fixed
 at the freeze figures and held by its goal, the flow from floorplan to GDS
-with the ECO stage, hold of at least +6 ps at every corner in both modes,
-every sign-off check on the release layout, the release 1.1 goals (cells,
-area, hold, setup), the hand-off views read back against flat timing, the
-abstract with reachable pins and its routing trial, and the own checks,
-each seen to fail on its fault input (`make own-faults`). `signoff/pending`
-is empty and has been removed.
+with the ECO stage, every sign-off check on the release 1.1 and 1.2
+layouts, the release 1.1 goals, the spare cells and their check, the
+metal-only ECO stage and its trial with `frozen` passing, the hand-off
+views read back against flat timing, the abstract with reachable pins and
+its routing trial, and the own checks, each seen to fail on its fault
+input (`make own-faults`).
 
 Open:
 
+- Release 1.2 misses its hold goal: +1.7 ps at FF against +6 ps, on one
+  port-held endpoint (`req_data[22]` to `u_request_decoder.tag[6]`; the
+  next is +6.6 ps). The spare flops' clock branch made the tree builder
+  pad the ungated registers' tree further, which holds most port
+  registers. The tree stage now moves that root up the delay chain, which
+  mended port skew (52.9 to 46.7 ps) but left this endpoint 4.3 ps short,
+  and the ECO stage has no slower twin left on its path. It stands in
+  `signoff/pending` for the release and trial configurations, so both
+  read SIGNOFF OPEN and the release bars fail. Setup is +10.3 ps against
+  the goal of +10 and port skew 46.7 ps against 46.9, with little left.
+- The spares raised hold buffers from 3,728 to 4,232, clock skew from 114.7
+  to 161.4 ps, and idle power from 4.7% to 6.2% of full load.
 - One mutant survives, the reset of `u_event_counters.clear_seen`. It is
   equivalent: it differs only when `rst_n` is released while an AXI clear
   is asserted, and the counters are zero in that cycle either way (review
@@ -172,9 +233,8 @@ Open:
   1.0's abstract, since that router lets a wire land on a pin inside its
   macro's own obstruction; another router's pin access rules and the
   quadrant's real floorplan are not covered.
-- In the view read-back, a pin already counted under an obstruction
-  (`lef_pin_clear`) is not judged again for spacing or its path to the
-  edge, so those two lines read PASS on an abstract that fails the first.
+- The metal-only trial keeps the function. No functional change has been
+  taken through the stage yet, and the stage writes no new views.
 - The delay cells `HB1xp67` to `HB4xp67` were judged at global route only
   and stay barred.
 
@@ -195,10 +255,14 @@ folder.
 | `make final` | scan stitching, clock trees, routing, fill, netlist, SPEF and GDS |
 | `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup, slew and hold, a new GDS and the layout picture |
 | `make views` | hand-off views: late and early Liberty per corner with setup and hold tabled over the input edge, each corner in its own session, LEF, GDS, netlist, SPEF, SDC, port slack per corner |
-| `make own-checks` | the project's own checks on the ECO layout, the view read-back included |
+| `make own-checks` | the project's own checks on the ECO layout, the view read-back and the spare check (counts, tie-off, area share and reach against `flow/spares/islands.txt`) included |
 | `make own-faults` | each own check on a copy of the layout, views or kit with its fault from tests/faults; passes when every check fails |
 | `make hold-report` | on a finished build: hold buffers by what they feed at the tree, global-route and ECO stages, and the hold slack that each class of endpoint loses from global route to sign-off at FF |
-| `make signoff` | `make final`, `make eco`, `make views`, the whole `signoff` run on the ECO layout, the own checks and the hand-off folder `build/handoff` |
+| `make signoff` | `make final`, `make eco`, `make views`, the whole `signoff` run on the ECO layout, the own checks, the hand-off folder `build/handoff`, and `make trial` |
+| `make metal-eco ECO=eco/NAME.tcl` | the metal-only ECO stage: the change file reconnects cells of the ECO layout, only the nets it touches are routed again, and stage `8_NAME` gets its database, DEF, netlist, SPEF and GDS, with its report (touched nets, held nets compared, time and memory) |
+| `make trial` | `make metal-eco ECO=eco/trial.tcl`, the sign-off run of `signoff/operand_gather_eco_trial.toml` on `8_trial`, and the scan shift and spare checks on it |
+| `make trial-pick` | picks the trial's cells and nets again on the global-route database and writes `eco/trial.tcl` |
+| `make spare-plan` | plans the spare islands again on the floorplan and writes `flow/spares/islands.txt` (`SPARE_DENSITY_DB` names the placed database that gives the cell density) |
 | `make handoff` | collects the hand-off folder with its manifest from the views, the sign-off run and the own checks |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
 | `make bench-reduced` | the same bench on a copy of the RTL at 6 full swizzle groups |
