@@ -243,6 +243,11 @@ starts at the next edge. A credit that would raise the count above 16 is dropped
 and sets STATUS.CREDIT_OVERFLOW. A credit added in a cycle in which a beat
 starts is never dropped, since the count then stays at or below 16.
 
+A cycle in which a beat cannot start for want of a credit, which is the event
+that CREDIT_STALL_COUNT counts, sets STATUS.CREDIT_STALL whether or not
+CTRL.COUNT_EN is set. The bit is set at the ``clk`` edge that ends that cycle,
+one core cycle after the edge that starts it.
+
 Timing and rate
 ---------------
 
@@ -345,7 +350,8 @@ changes nothing (a read returns zero). Strobes apply per byte.
      - read, write 1 to clear
      - 0
      - [0] ILLEGAL: an illegal request was accepted;
-       [1] CREDIT_OVERFLOW: a credit was dropped
+       [1] CREDIT_OVERFLOW: a credit was dropped;
+       [2] CREDIT_STALL: a beat could not start for want of a credit
    * - 0x008
      - CREDITS
      - read
@@ -390,8 +396,10 @@ changes nothing (a read returns zero). Strobes apply per byte.
 The counters are 32 bits, wrap, live in the core clock domain, and count
 only while CTRL.COUNT_EN is set. A status bit that is set and cleared in the
 same cycle stays set, and a counter clear wins over an event in its cycle.
-Bits that the table does not list read as zero. Whether IDLE_COUNT counts the
-cycle right after a core reset ends is free.
+Bits that the table does not list read as zero. STATUS.CREDIT_STALL is
+present from release 1.3, and earlier releases read bit 2 as zero. Bits 0 and
+1 are the same in every release. Whether IDLE_COUNT counts the cycle right
+after a core reset ends is free.
 
 Resets
 ------

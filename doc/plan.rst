@@ -426,6 +426,33 @@ The last misses on the routed layout are closed by swapping cells to their same-
 twins of another threshold voltage (the ECO stage, hold up to 8 ps), which
 leaves placement and wires as they are.
 
+Release 1.2's miss had its cause in the clock, not in the data path. From
+global route to sign-off at FF the mean ``clk`` arrival, from which the port
+budgets count, fell 24.3 ps once the estimated tree wires were replaced by
+extracted ones, while the request decoder's ungated registers fell only 16.7
+to 18.5 ps, because their latency is mostly the builder's delay chain of
+cells. The request inputs lost 4.3 ps on average and up to 13.4 ps against
+their 12 ps margin, while the writeback inputs, whose group's latency is
+mostly wire, gained 6.4 ps on average (run rel-960e34c, every port-held
+endpoint within 30 ps). No swap was left on the worst path, since its hold
+buffers were RVT already. From release 1.2.1 the ECO stage ends with delay
+cells: every endpoint still under 8 ps at SS or FF on the finish stage's
+extracted parasitics, with 60 ps of setup to spare, takes a ``BUFx2`` (RVT)
+in front of it, placed beside it on a stretch of the row that no M1 or M2
+wire crosses. Only the nets that the cells split are routed again, with
+every other wire held as the metal-only stage holds it, inside the stage
+that writes ``7_eco``, so the release layout, the trial's start and the
+views all include them. On release 1.2's layout it took 11 cells and
+21 nets (1 minute 56 seconds of routing at 6.3 GB), and sign-off then read
++8.5 ps at FF for +1.7 ps (trial e3).
+
+The writeback inputs gain at sign-off, so they take 6 ps of margin at the
+tree stage and 8 ps at global route instead of 10 and 12 ps. In release
+1.2.1 the spares' new contents changed the tree, and the writeback group
+(1,032 registers behind one gate) came 32 ps ahead of the mean against 37 ps
+in release 1.2. Its ports then took up to 2,668 hold buffers against 1,851
+(trials t2 to t6).
+
 The early select clock stays. The select registers of all eight lane groups
 are merged by synthesis into eight flops, because every select bit is a
 function of the registered mode alone. A trial (t2) gave each lane group a
@@ -453,7 +480,7 @@ ECO model
 ~~~~~~~~~
 
 We size the spares for the fixes that a unit of this kind most often needs,
-each within one unit:
+each within one unit, and trace each kind through the RTL as it stands:
 
 .. list-table::
    :header-rows: 1
@@ -463,28 +490,66 @@ each within one unit:
      - Spares
    * - Changed condition
      - the sequencer issues only when one more credit is held
-     - 3 to 5 of NAND2, NOR2, AOI21, OAI21, one or two inverters
+     - 3 to 5 of NAND2, NOR2, AOI21, OAI21, one or two inverters, in the
+       island nearest the register whose D changes
    * - Status bit or register field
-     - a sticky error bit in STATUS, set by an event and cleared by a write
-     - one flop, a hold multiplexer (AO22 and an inverter), a read gate
-       (AOI22 or NAND2)
+     - a sticky STATUS bit, set by an event and cleared by a write of 1
+     - two ``axi_clk`` flops and two ``clk`` flops, traced below
    * - Counter bit
      - one more bit on an event or credit counter
-     - one flop, XOR2 or XNOR2 for the increment, NAND2 or NOR2 for the
-       carry, a hold multiplexer
+     - one flop on the counter's clock, XOR2 for the increment (an inverter
+       after it for XNOR), NAND2 or NOR2 for the carry, a hold multiplexer
 
-ASAP7 has no two-input multiplexer cell, so the hold multiplexer is an
-``AO22`` with an inverter on its select. The model needs no clock gate: a
-spare flop holds its value through its own multiplexer and is clocked in
-every cycle. Inverting gates serve most conditions, which is why the islands
-hold NAND, NOR, AOI and OAI gates even though synthesis maps most logic to
-AND2, AO21 and OA21 (12.2, 11.8 and 10.0% of the 40,723 synthesized cells).
+A status bit cleared by a write crosses both clocks, since the AXI block
+keeps only the write data bits that a register defines (``axi_wdata[8]``
+and ``[1:0]``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register or gate
+     - Clock and gate in the RTL
+     - Spares
+   * - Write data bit (``u_axi_lite_regs.write_data``)
+     - ``axi_clk`` behind ``u_write_gate``, enable ``axi_wvalid & axi_wready``
+     - ``axi_clk`` flop, hold multiplexer (AO22 and NOR2)
+   * - Port buffer for the pin that the fix starts to read (``axi_wdata[2]``)
+     - none; the placement stage buffers only ports that logic reads
+     - ``BUFx2`` at the pin, before any other use
+   * - Clear command (``status_clear_command``)
+     - ``axi_clk``, ungated, synchronous reset
+     - ``axi_clk`` flop, NOR2 (or AOI21 with its A inputs joined)
+   * - Edge detect (``u_event_counters.status_clear_seen``)
+     - ``clk``, ungated, synchronous reset
+     - ``clk`` flop, NOR2
+   * - Sticky bit (``u_event_counters.status``)
+     - ``clk``, ungated, synchronous reset
+     - ``clk`` flop, inverter, AOI21, AOI22, NOR2
+   * - Read multiplexer bit (``axi_rdata``)
+     - ``axi_clk`` behind ``u_read_data_gate``; the register exists for every
+       bit that another register uses
+     - the gate in front of its D rebuilt from a spare AOI22, NAND2 and an
+       inverter
+
+A metal change cannot reach a gated clock without changing the tree, so a
+register that the RTL keeps behind a clock gate takes a spare flop on the
+ungated clock with a hold multiplexer on its D. ASAP7 has no two-input
+multiplexer cell, so the hold multiplexer is an ``AO22`` fed by a NOR2 of
+the flop's QN and the enable, the form that synthesis gives the unit's
+enabled registers. A spare flop has only QN, so an inverter or an inverting
+gate takes its place where Q is needed. Inverting gates serve most
+conditions, which is why the islands hold NAND, NOR, AOI and OAI gates even
+though synthesis maps most logic to AND2, AO21 and OA21 (12.2, 11.8 and
+10.0% of the 40,723 synthesized cells).
 
 Contents
 ~~~~~~~~
 
-A standard island holds one fix of the model, and a counter of two bits
-takes a large island or two standard ones:
+A standard island holds one fix of the model on one clock, and a counter
+of two bits takes a large island or two standard ones. Islands that have an
+AXI register within reach hold the ``axi_clk`` part of two status fixes, and
+islands that have a core STATUS register within reach hold a second ``clk``
+flop:
 
 .. list-table::
    :header-rows: 1
@@ -493,42 +558,94 @@ takes a large island or two standard ones:
      - Cell
      - Standard island
      - Large island
+     - Added for AXI registers
+     - Added for STATUS registers
    * - Inverter
      - ``INVx2``
      - 2
      - 4
+     - 2
+     -
    * - Buffer
      - ``BUFx2``
      - 1
      - 2
+     - 1
+     -
    * - NAND2, NOR2
      - ``NAND2x1``, ``NOR2x1``
      - 1 each
      - 2 each
+     -
+     -
    * - AOI21, OAI21, AOI22, OAI22
      - ``x1``
      - 1 each
      - 2 each
-   * - XOR2, XNOR2
-     - ``XOR2x2``, ``XNOR2x2``
-     - 1 each
-     - 2 each
+     -
+     -
+   * - XOR2
+     - ``XOR2x2``
+     - 1
+     - 2
+     -
+     -
    * - Hold multiplexer
      - ``AO22x1``
      - 1
      - 2
-   * - Scan flop
+     - 1
+     -
+   * - Scan flop on ``clk``
      - ``SDFHx1``
      - 1
      - 2
+     -
+     - 1
+   * - Scan flop on ``axi_clk``
+     - ``SDFHx1``
+     -
+     -
+     - 2
+     -
    * - Tie-low cell
      - ``TIELOx1``
      - 1
      - 2
-   * - Cells, area
+     - 1 where the tied inputs pass 30
      -
-     - 14, 1.750 um^2
-     - 28, 3.499 um^2
+
+We weigh every spare that release 1.2.1 adds against cells it takes out.
+The XNOR2 of every set goes, since an XOR2 and a spare inverter make one,
+and the room it leaves in each island's footprint takes the added cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change from release 1.2
+     - Cells
+     - Area
+   * - 80 ``XNOR2x2`` taken out
+     - -80
+     - -12.8 um^2
+   * - 12 ``axi_clk`` flops, 6 AO22, 12 inverters, 6 buffers in the 6 AXI
+       islands
+     - +36
+     - +6.3 um^2
+   * - 4 ``clk`` flops in the 4 STATUS islands
+     - +4
+     - +1.5 um^2
+   * - Tie cells
+     - +6
+     - +0.3 um^2
+   * - Spares in all
+     - 1,086 (1,120)
+     - 135.2 um^2 (140.0)
+
+Release 1.2 stood 34.7 um^2 under the 6,400 um^2 goal, so the plan leaves
+39.5 um^2 for the clock and hold buffers that the new flops bring and for
+the delay cells of the ECO stage. The release's figure is measured in its
+run record.
 
 Every spare is LVT. The threshold voltage cannot change in a metal-only fix,
 and a fix's path reaches its island and back over up to 40 um of extra
@@ -555,9 +672,15 @@ placement are large: eleven in the crossbar and the east half of the band,
 and two at the writeback edge. Islands keep two rows and 20 sites apart, and
 cells within an island two sites apart for pin access.
 
-The spares are 1,120 cells and 140.0 um^2, 2.2% of the standard-cell area
-against the 1.5% asked for. The placed-cell goal of 50,400 allows for them,
-and the cell-area goal moves from release 1.1's 6,300 to 6,400 um^2.
+In release 1.2 the spares were 1,120 cells and 140.0 um^2, 2.2% of the
+standard-cell area against the 1.5% asked for, and from release 1.2.1 they
+are 1,086 cells and 135.2 um^2. The placed-cell goal of 50,400 allows for
+them, and the cell-area goal moved from release 1.1's 6,300 to 6,400 um^2.
+The six AXI islands lie along the south edge and the row above it, so every
+AXI register is within 20 um of an ``axi_clk`` spare flop. Every AXI input
+pin is within 30 um of a spare buffer (28.2 um at most, at the west end of
+the read address pins), and the pins that no logic reads today within
+23.3 um.
 
 Insertion, clocks and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -575,7 +698,7 @@ Insertion, clocks and scan
 - Each spare gate input and each spare flop's D is on a tie cell of its
   own island, and gate outputs are left open. The spare flops' SE is on
   ``scan_en``.
-- The spare flops are sinks of a clock branch of their own behind
+- The ``clk`` spare flops are sinks of a clock branch of their own behind
   ``clkbuf_spare_flops`` at the core's centre, which the tree builder
   builds as a tree apart. As sinks of the ungated registers' tree they
   spread that tree over the whole die: the tree stage then took 4,068 hold
@@ -583,6 +706,12 @@ Insertion, clocks and scan
   3,728 (trial s1). Eight regional branches took 3,591 at the tree stage
   (trial s3), and hanging each spare flop on the nearest tree net after the
   build loaded the trunk and moved the mean arrival 88 ps later (trial s4).
+  The tree stage delays the branch at its input if its flops' mean arrival
+  comes more than 10 ps before the registers' mean. In release 1.2.1 it
+  came 13 ps after it, so no buffer was added.
+- The ``axi_clk`` spare flops stay sinks of the ungated ``axi_clk`` tree,
+  whose leaves lie beside them, so a fix's flop is clocked like the AXI
+  registers around it.
 - The builder pads the ungated registers' tree with a chain of delay
   buffers at its root until it meets the gated branches. Beside the spare
   branch it added one buffer more than in release 1.1, so those registers,
@@ -590,16 +719,17 @@ Insertion, clocks and scan
   registers (9 ps in release 1.1). Run rel-aacd299 then failed port skew
   (52.9 ps against 46.9) and hold at FF (-2.2 ps on a port-held request
   register). The tree stage now moves the ungated root up the delay chain
-  while those registers arrive more than 5 ps after the mean: one buffer,
-  from 13.5 ps after the mean to 8.4 ps before it, with 2,781 hold buffers
-  at the tree stage (trial s5).
-- The spare flops are stitched into the 15 ``clk`` chains with the
-  functional flops, by position and again by clock leaf after the tree.
-  The own scan checks count them as chain members: the scan shift check
-  shifts through every flop that ``scan_chains.rpt`` lists, spares
-  included, and the floorplan check counts 6,639 ``clk`` scan flops, 80 of
-  them spares. A fix that takes a spare flop leaves it in its chain, so the
-  16 chains stay whole.
+  while those registers arrive more than 5 ps after the mean. A second
+  buffer taken out left them 19 ps before the mean and cost 1,748 more hold
+  buffers at global route (trial t1), so the tolerance stays at 5 ps.
+- The ``clk`` spare flops are stitched into the 15 ``clk`` chains with the
+  functional flops, by position and again by clock leaf after the tree,
+  and the ``axi_clk`` spare flops into chain 15 with the AXI registers. The
+  own scan checks count them as chain members: the scan shift check shifts
+  through every flop that ``scan_chains.rpt`` lists, spares included, and
+  the floorplan check counts 6,643 ``clk`` scan flops (84 of them spares)
+  and 89 ``axi_clk`` scan flops (12 spares). A fix that takes a spare flop
+  leaves it in its chain, so the 16 chains stay whole.
 
 Metal-only ECO stage
 ~~~~~~~~~~~~~~~~~~~~

@@ -7,7 +7,7 @@ METAL_ECO_NAME := 8_$(basename $(notdir $(ECO)))
 METAL_ECO_LOG = $(PNR_LOGS)/$(METAL_ECO_NAME)
 METAL_ECO_REPORT = $(PNR_REPORTS)/$(METAL_ECO_NAME)_metal_eco.rpt
 METAL_ECO_THREADS := 8
-METAL_ECO_INPUTS = $(PNR_DIR)/7_eco.odb $(ECO) $(PNR_SCRIPTS)/metal_eco.tcl $(PNR_SCRIPTS)/metal_eco.py \
+METAL_ECO_INPUTS = $(PNR_DIR)/7_eco.odb $(ECO) $(PNR_SCRIPTS)/metal_eco.tcl $(PNR_SCRIPTS)/metal_eco.py $(PNR_SCRIPTS)/held_route.py \
 	$(PNR_SCRIPTS)/metal_eco_check.py $(PNR_SCRIPTS)/load_corners.tcl $(PNR_SCRIPTS)/pnr_settings.tcl \
 	scripts/signoff/route_connectivity.py mk/metal_eco.mk
 

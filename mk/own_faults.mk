@@ -10,7 +10,8 @@
 FAULT_DIR := build/faults
 # fault:check pairs
 OWN_FAULTS := clock_cut:clock-report idle_gates_open:idle-power macro_shape_netlist:macro-shape \
-	scan_gate_closed:scan-shift scan_out_ungated:scan-shift spare_island_removed:spare-check vt_all_slvt:vt-share
+	scan_gate_closed:scan-shift scan_out_ungated:scan-shift spare_axi_flop_on_clk:spare-check spare_island_removed:spare-check \
+	vt_all_slvt:vt-share
 
 .PHONY: own-faults
 

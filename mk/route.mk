@@ -11,7 +11,8 @@ ROUTE_GDS := $(foreach vt,L R SL,$(PNR_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds
 .PHONY: stitch cts route final eco views
 
 $(PNR_DIR)/4_stitch.odb $(PNR_DIR)/4_cts.odb $(PNR_DIR)/5_groute.odb $(PNR_DIR)/5_route.odb \
-	$(PNR_DIR)/6_final.odb $(PNR_DIR)/7_eco_hold.odb $(PNR_DIR)/7_eco.odb: PNR_THREADS := $(ROUTE_THREADS)
+	$(PNR_DIR)/6_final.odb $(PNR_DIR)/7_eco_hold.odb $(PNR_DIR)/7_eco_swap.odb $(PNR_DIR)/7_eco.odb: \
+	PNR_THREADS := $(ROUTE_THREADS)
 
 # SCAN
 $(PNR_DIR)/4_stitch.stamp: $(PNR_DIR)/3_place.stamp pnr-force
@@ -56,18 +57,33 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/6_final.stamp | $(PNR_DIR)/5_route.odb
 # repair it only places the fill again. ECO_SPEF_DIR may name a sign-off
 # run's parasitics folder instead.
 $(PNR_DIR)/7_eco.stamp: $(PNR_DIR)/6_final.stamp pnr-force
-	$(call pnr_stamp,$< $(ROUTE_COMMON) $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/report_final.tcl \
+	$(call pnr_stamp,$< $(ROUTE_COMMON) $(PNR_SCRIPTS)/eco.tcl $(PNR_SCRIPTS)/eco_route.py \
+		$(PNR_SCRIPTS)/held_route.py $(PNR_SCRIPTS)/eco_report.tcl $(PNR_SCRIPTS)/report_final.tcl \
 		$(wildcard $(ECO_SPEF_DIR)/*.spef))
 
-# First a session at SS alone for hold, then one with both corners.
-$(PNR_DIR)/7_eco_hold.odb $(PNR_DIR)/7_eco.odb: export ECO_SPEF = $(PNR_DIR)/6_final.spef
+# First a session at SS alone for hold, then one with both corners for the
+# swaps and the delay cells. The nets that the delay cells split are routed
+# with every other wire held, and the result is extracted and reported.
+$(PNR_DIR)/7_eco_hold.odb $(PNR_DIR)/7_eco_swap.odb: export ECO_SPEF = $(PNR_DIR)/6_final.spef
 $(PNR_DIR)/7_eco_hold.odb: export PNR_CORNERS = slow
+$(PNR_DIR)/7_eco.odb: export PNR_CORNERS = slow
 
 $(PNR_DIR)/7_eco_hold.odb: $(PNR_DIR)/7_eco.stamp | $(PNR_DIR)/6_final.odb
 	$(call pnr_run,$(PNR_DIR)/6_final.odb,eco.tcl,hold_slow)
 
-$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco_hold.odb
+$(PNR_DIR)/7_eco_swap.odb: $(PNR_DIR)/7_eco_hold.odb
 	$(call pnr_run,$(PNR_DIR)/7_eco_hold.odb,eco.tcl,swap)
+
+$(PNR_DIR)/7_eco.odb: $(PNR_DIR)/7_eco_swap.odb
+	@echo "== $(notdir $@)"
+	@start=$$(date +%s); \
+	PNR_INPUT=$< PNR_OUTPUT=$@ PNR_REPORTS=$(PNR_REPORTS) \
+		openroad -python -no_init -threads $(PNR_THREADS) -exit $(PNR_SCRIPTS)/eco_route.py \
+		> $(PNR_LOGS)/7_eco_route.log 2>&1 || { tail -20 $(PNR_LOGS)/7_eco_route.log; exit 1; }; \
+	PNR_INPUT=$@ PNR_OUTPUT=$@ PNR_REPORTS=$(PNR_REPORTS) PNR_CORNERS="slow fast" \
+		openroad -no_init -threads $(PNR_THREADS) -exit $(PNR_SCRIPTS)/eco_report.tcl \
+		> $(PNR_LOGS)/7_eco_report.log 2>&1 || { tail -20 $(PNR_LOGS)/7_eco_report.log; exit 1; }; \
+	echo "$(notdir $@) $$(( $$(date +%s) - start )) s" | tee $(PNR_LOGS)/7_eco.time
 
 # LAYOUT PICTURE
 $(PNR_REPORTS)/%.png: $(PNR_DIR)/%.odb $(PNR_SCRIPTS)/layout_image.tcl

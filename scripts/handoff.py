@@ -95,6 +95,9 @@ def main():
     take(args.own / "abstract-trial.rpt", "views/abstract_trial.rpt", "own check abstract-trial")
     take(args.own / "spare-inventory.tsv", "spares/inventory.tsv", "own check spare-check, ECO layout")
     take(args.own / "spare-check.rpt", "spares/check.rpt", "own check spare-check")
+    for corner in ("SS", "FF"):
+        take(args.own / f"spare-arrivals-{corner}.rpt", f"spares/arrivals_{corner}.rpt",
+             "spare flop clock arrivals against their neighbours (make spare-arrivals)")
 
     # POWER
     names = ["power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",

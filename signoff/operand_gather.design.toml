@@ -1,10 +1,6 @@
 design = "$design"
 related_clocks = [["clk", "axi_clk"]]
 
-[vars]
-# the reduced-swizzle variant runs the same bench on a generated copy of the RTL
-design = "design.json"
-
 [limits]
 # The planned cells figure is a ceiling at twice the estimate of 48,000,
 # because synthesis settings alone move the count by about half. The bar on
@@ -12,7 +8,6 @@ design = "design.json"
 size_ratio = 0.75
 
 [files]
-synth = "build/synth/results/asap7/operand_gather/base/1_2_yosys.v"
 odb = "$layout.odb"
 gds = "$layout.gds"
 
@@ -43,7 +38,7 @@ names = ["req_data[14]", "req_data[15]", "req_data[24]", "req_data[25]", "req_da
   "req_data[45]", "req_data[46]", "req_data[47]", "req_data[48]", "req_data[49]", "req_data[50]",
   "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]",
   "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]",
-  "req_data[63]", "axi_wdata[2]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]",
+  "req_data[63]", "axi_wdata[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]",
   "axi_wdata[7]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]",
   "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]",
   "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]",

@@ -1,8 +1,18 @@
 include = ["signoff/operand_gather.limits.toml", "signoff/power_sources.toml", "signoff/operand_gather.design.toml"]
 
 [vars]
+# the reduced-swizzle variant runs the same bench on a generated copy of the RTL
+design = "design.json"
 # the signed-off layout is the ECO stage's, which swaps flavours on the routed database
 layout = "build/operand_gather/7_eco"
+
+[files]
+synth = "build/synth/results/asap7/operand_gather/base/1_2_yosys.v"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[2]"]
+reason = "an AXI write bit that no register defines before release 1.3, which the interface note says is ignored"
 
 [[fault]]
 name = "withdrawn_shape"

@@ -1,8 +1,17 @@
 include = ["signoff/operand_gather.limits.toml", "signoff/power_sources.toml", "signoff/operand_gather.design.toml"]
 
 [vars]
+design = "design.json"
 # the metal-only trial on the release layout, which stays the start
 layout = "build/operand_gather/8_trial"
+
+[files]
+synth = "build/synth/results/asap7/operand_gather/base/1_2_yosys.v"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wdata[2]"]
+reason = "an AXI write bit that no register defines before release 1.3, which the interface note says is ignored"
 
 [frozen]
 start = "build/operand_gather/7_eco.odb"

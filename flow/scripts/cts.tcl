@@ -7,12 +7,14 @@ set macro_clock_buffer BUFx4_ASAP7_75t_L
 set balance_buffer BUFx4_ASAP7_75t_L
 set balance_step 20.0       ;# ps at SS, one balance buffer
 set macro_lead 75.0         ;# ps at SS, macro clock ahead of its median input register
+set macro_reach 60.0        ;# um from a macro's clock pin to its tap
 set wire_delay_per_um 0.2   ;# ps, M5 with a light load, for choosing a tap only
 set tap_fanout 4            ;# new loads a tap net may take
 set gate_tolerance 10.0     ;# ps at SS, a gate group's mean past the clock's mean
-set port_group_lead 20.0    ;# ps at SS, a port-fed group's mean ahead of the clock's
+set port_group_lead 40.0    ;# ps at SS, a port-fed group's mean ahead of the clock's
 set setup_margin 10.0       ;# ps
 set hold_margin 10.0        ;# ps, covers the step from placement estimates to extraction
+set writeback_hold_margin 6.0  ;# ps, endpoints held from wb_data
 
 # CLOCK WIRES
 # The tree is routed on M4 to M7. The platform's clock wire default is
@@ -46,8 +48,12 @@ set spare_clock [odb::dbNet_create $block spare_flops_clock]
 $spare_clock setSigType CLOCK
 [$spare_branch findITerm A] connect [[$block findBTerm clk] getNet]
 [$spare_branch findITerm Y] connect $spare_clock
+# The axi_clk spare flops stay sinks of the ungated axi_clk tree, which is
+# short and lies beside them.
+set core_clock_net [[$block findBTerm clk] getNet]
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match spare_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]
+      && [[$inst findITerm CLK] getNet] eq $core_clock_net} {
     set clock_pin [$inst findITerm CLK]
     $clock_pin disconnect
     $clock_pin connect $spare_clock
@@ -69,7 +75,9 @@ estimate_parasitics -placement
 # 1.1), and they hold most port registers, so 41 of them broke the port skew
 # limit (run rel-aacd299). The ungated root moves up the chain, one
 # single-load delay buffer at a time, while the ungated registers stay later
-# than ungated_tolerance.
+# than ungated_tolerance. A tolerance of -15 ps took a second buffer out and
+# cost 1,748 more hold buffers at global route (trial t1), since the ungated
+# registers then launched early into the gated groups.
 set ungated_tolerance 5.0   ;# ps at SS
 proc ungated_offset {} {
   set all {}
@@ -158,26 +166,30 @@ proc tree_sinks {net} {
 
 # Taps are the nets of the ungated clk tree, walked down from the port. The
 # spare flops' branch is left to them alone.
-set taps {}
-set nets [list [[$block findBTerm clk] getNet]]
-while {[llength $nets]} {
-  set net [lindex $nets 0]
-  set nets [lrange $nets 1 end]
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {![$term isInputSignal] || [[$inst getMaster] getName] ni $clock_buffers
-        || [$inst getName] eq "clkbuf_spare_flops"} {
-      continue
+proc collect_taps {} {
+  global block clock_buffers taps
+  set taps {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || [[$inst getMaster] getName] ni $clock_buffers
+          || [$inst getName] eq "clkbuf_spare_flops"} {
+        continue
+      }
+      set output [$inst getFirstOutput]
+      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+        continue
+      }
+      lappend nets [$output getNet]
+      lappend taps [list [$output getNet] [rise_arrival [get_pins [$output getName]]] \
+        {*}[lrange [$output getAvgXY] 1 2]]
     }
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-      continue
-    }
-    lappend nets [$output getNet]
-    lappend taps [list [$output getNet] [rise_arrival [get_pins [$output getName]]] \
-      {*}[lrange [$output getAvgXY] 1 2]]
   }
 }
+collect_taps
 
 # The nearest tap whose signal, after the wire and allowance ps, is still
 # due by latest. Each tap takes at most tap_fanout new loads.
@@ -202,13 +214,39 @@ proc nearest_tap {x y latest allowance} {
   return $best
 }
 
+# The tap within reach whose signal is due closest before latest, so that a
+# load hung on it keeps its planned lead
+proc closest_tap {x y latest allowance reach} {
+  global taps tap_loads tap_fanout wire_delay_per_um dbu
+  set best {}
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set due [expr {$arrival + $distance * $wire_delay_per_um + $allowance}]
+    if {$distance > $reach || $due > $latest
+        || [dict exists $tap_loads $net] && [dict get $tap_loads $net] >= $tap_fanout} {
+      continue
+    }
+    if {$best eq "" || $due > [lindex $best 2]} {
+      set best [list $net $distance $due]
+    }
+  }
+  if {$best ne ""} {
+    dict incr tap_loads [lindex $best 0]
+  }
+  return [lrange $best 0 1]
+}
+
 # LATE GATE GROUPS
 # A gate with a deep subtree clocks its group later than the mean, which costs
 # hold buffers and port skew. Such a gate is moved up the tree by the lateness
 # of its group. A group that samples input ports directly, such as the
 # writeback input registers, is brought ahead of the mean by port_group_lead,
 # because a port's zero minimum delay against the mean loses about 20 ps of
-# hold to the 5% derates alone.
+# hold to the 5% derates alone. Release 1.2's move overshot, and its 1,032
+# writeback registers ended 37 ps ahead. At 15 ps ahead their ports took
+# 2,668 hold buffers (trial t2) and at 32 ps 2,431, while a lead of 40 ps
+# moved the gate to the root net and left them 530 (trials t6 and t7).
 proc port_fed {sinks} {
   foreach pin [lrange $sinks 0 7] {
     set data [[[sta::sta_to_db_pin $pin] getInst] findITerm D]
@@ -226,41 +264,45 @@ proc port_fed {sinks} {
 }
 
 # Only gates on the clk tree move, as the taps belong to it.
-set tap_nets [dict create [[[$block findBTerm clk] getNet] getName] 1]
-foreach tap $taps {
-  dict set tap_nets [[lindex $tap 0] getName] 1
+proc move_late_gates {} {
+  global block taps tap_nets port_group_lead gate_tolerance
+  set tap_nets [dict create [[[$block findBTerm clk] getNet] getName] 1]
+  foreach tap $taps {
+    dict set tap_nets [[lindex $tap 0] getName] 1
+  }
+  set clock_mean [mean_arrival clk max]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
+    if {![llength $sinks]} {
+      continue
+    }
+    set group_mean [expr {[tcl::mathop::+ {*}[lmap pin $sinks {rise_arrival $pin}]] / [llength $sinks]}]
+    set allowed [expr {[port_fed $sinks] ? -$port_group_lead : $gate_tolerance}]
+    set late [expr {$group_mean - $clock_mean - $allowed}]
+    if {$late <= 0} {
+      continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {![dict exists $tap_nets [[$clock_pin getNet] getName]]} {
+      continue
+    }
+    set latest [expr {[rise_arrival [get_pins [$clock_pin getName]]] - $late}]
+    lassign [$clock_pin getAvgXY] - x y
+    set tap [nearest_tap $x $y $latest 0.0]
+    if {$tap eq ""} {
+      utl::warn FLW 303 "No tree net arrives early enough for [$inst getName]."
+      continue
+    }
+    $clock_pin disconnect
+    $clock_pin connect [lindex $tap 0]
+    puts [format "gate clock: %s, %d flops %.1f ps late, moved to %s %.0f um away" [$inst getName] \
+      [llength $sinks] [expr {$group_mean - $clock_mean}] [[lindex $tap 0] getName] [lindex $tap 1]]
+  }
 }
-set clock_mean [mean_arrival clk max]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set sinks [tree_sinks [[$inst findITerm GCLK] getNet]]
-  if {![llength $sinks]} {
-    continue
-  }
-  set group_mean [expr {[tcl::mathop::+ {*}[lmap pin $sinks {rise_arrival $pin}]] / [llength $sinks]}]
-  set allowed [expr {[port_fed $sinks] ? -$port_group_lead : $gate_tolerance}]
-  set late [expr {$group_mean - $clock_mean - $allowed}]
-  if {$late <= 0} {
-    continue
-  }
-  set clock_pin [$inst findITerm CLK]
-  if {![dict exists $tap_nets [[$clock_pin getNet] getName]]} {
-    continue
-  }
-  set latest [expr {[rise_arrival [get_pins [$clock_pin getName]]] - $late}]
-  lassign [$clock_pin getAvgXY] - x y
-  set tap [nearest_tap $x $y $latest 0.0]
-  if {$tap eq ""} {
-    utl::warn FLW 303 "No tree net arrives early enough for [$inst getName]."
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect [lindex $tap 0]
-  puts [format "gate clock: %s, %d flops %.1f ps late, moved to %s %.0f um away" [$inst getName] \
-    [llength $sinks] [expr {$group_mean - $clock_mean}] [[lindex $tap 0] getName] [lindex $tap 1]]
-}
+move_late_gates
 estimate_parasitics -placement
 
 # EARLY LAUNCH GROUPS
@@ -382,10 +424,20 @@ set taps [lmap tap $taps {
 puts "gate skew: [llength $removed_nets] clock buffers removed"
 estimate_parasitics -placement
 
+# LATE GATE GROUPS, AGAIN
+# The early launch moves load the taps and move the mean, so the groups are
+# checked again on fresh tap arrivals before the macros are hung on them.
+collect_taps
+move_late_gates
+detailed_placement
+estimate_parasitics -placement
+
 # HANG THE MACROS
-# Each RAM gets a buffer at its clock pin, fed from the tree net that reaches
-# it closest while still arriving macro_lead before the median of its input
-# registers. Clocking the RAM early covers its 50 ps hold on the 74 inputs of
+# Each RAM gets a buffer at its clock pin, fed from the tree net within
+# macro_reach that arrives closest before macro_lead ahead of the median of
+# its input registers. The nearest such net gave leads from -3 to 169 ps
+# (trial t3), and a RAM clocked after its input registers took 733 hold
+# buffers on its inputs. Clocking the RAM early covers its 50 ps hold on the 74 inputs of
 # a macro, and the setup paths into and out of it have hundreds of ps to spare.
 
 # Flops that drive a net, through at most depth gates
@@ -428,7 +480,10 @@ foreach inst $macros {
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
   set target [expr {$median - $macro_lead}]
   lassign [[$inst findITerm clk] getAvgXY] - x y
-  set best [nearest_tap $x $y $target 25.0]
+  set best [closest_tap $x $y $target 25.0 $macro_reach]
+  if {$best eq ""} {
+    set best [nearest_tap $x $y $target 25.0]
+  }
   if {$best eq ""} {
     utl::error FLW 302 "No tree net arrives early enough for $name."
   }
@@ -466,6 +521,35 @@ while {[mean_arrival axi_clk max] < $target - $balance_step / 2} {
 foreach side {max min} corner {slow fast} {
   puts [format "clock balance: %s mean arrival clk %.1f ps, axi_clk %.1f ps, %d buffers" $corner \
     [mean_arrival clk $side] [mean_arrival axi_clk $side] $chain]
+}
+
+# SPARE FLOP BALANCE
+# A fix's spare flop launches into and captures from the registers around it,
+# and a metal change cannot retune the tree, so the spare branch is delayed
+# at its input until its flops' mean arrival meets the registers' mean.
+proc spare_arrivals {side} {
+  return [lmap cell [get_cells spare_i*_flop_*] {get_property [get_pins [get_full_name $cell]/CLK] arrival_${side}_rise}]
+}
+
+proc spare_offset {side} {
+  set times [spare_arrivals $side]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [mean_arrival clk $side]}]
+}
+
+set spare_chain 0
+while {[spare_offset max] < -$balance_step / 2} {
+  set input_net [[[$block findInst clkbuf_spare_flops] findITerm A] getNet]
+  insert_buffer -net [$input_net getName] -load_pins [get_pins clkbuf_spare_flops/A] \
+    -buffer_cell $balance_buffer -buffer_name "clkbuf_spare_delay_$spare_chain" \
+    -net_name "clknet_spare_delay_$spare_chain"
+  [[[$block findInst clkbuf_spare_delay_$spare_chain] findITerm Y] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  incr spare_chain
+}
+foreach side {max min} corner {slow fast} {
+  set times [spare_arrivals $side]
+  puts [format "spare balance: %s %d flops %.1f to %.1f ps, %.1f ps from the clk mean, %d buffers" $corner \
+    [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [spare_offset $side] $spare_chain]
 }
 
 detailed_placement
@@ -818,9 +902,17 @@ read_sdc $::env(PNR_SDC)
 # so that the scan paths get their hold buffers with every clock gate open, as
 # in shift mode, where OpenSTA would stop the clock at a gate whose SE is high.
 # Setup is repaired with scan_en low, since the shift paths have 10 ns.
+# Endpoints held from wb_data gained 6.4 ps on average from global route to
+# sign-off at FF (rel-960e34c), so they take a lower margin here and at global
+# route, and the ECO stage's delay cells cover the few that still miss.
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 unset_case_analysis [get_ports scan_en]
+set writeback_ends [lmap path [find_timing_paths -path_delay min -from [get_ports wb_data*] -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max $hold_margin] {get_property $path endpoint}]
+set_false_path -hold -to $writeback_ends
 repair_timing -hold -hold_margin $hold_margin -verbose
+unset_path_exceptions -hold -to $writeback_ends
+repair_timing -hold -hold_margin $writeback_hold_margin -verbose
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose

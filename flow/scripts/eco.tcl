@@ -209,6 +209,85 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
   }
 }
 
+# DELAY CELLS
+# Hold paths that no swap can slow any further get a delay cell in front of
+# their endpoint, placed beside it. Most start at a port whose minimum delay
+# counts from the clock's mean arrival, and they lose hold from global route
+# to extraction where the capturing branch's delay is mostly in cells and the
+# mean falls faster. Only the nets that the cells split are routed again, in
+# the next session, with every other wire held.
+set eco_delay_cell BUFx2_ASAP7_75t_R
+set eco_delay_target 8.0          ;# ps at SS and FF in this session
+set eco_delay_setup_guard 60.0    ;# ps of setup an endpoint keeps before it takes a cell
+set delay_cells {}
+set touched_nets {}
+if {$step ne "hold_slow"} {
+  for {set round 0} {$round < 3} {incr round} {
+    set ends {}
+    foreach corner $corner_names {
+      foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $eco_delay_target \
+          -group_path_count 1000 -endpoint_path_count 1] {
+        dict set ends [get_full_name [get_property $path endpoint]] 1
+      }
+    }
+    set added 0
+    foreach name [dict keys $ends] {
+      set pin [get_pins $name]
+      set setup [get_property $pin slack_max]
+      if {$setup < $eco_delay_setup_guard} {
+        puts [format "eco delay: %s kept, %.1f ps of setup" $name $setup]
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [[$iterm getNet] getName]
+      lassign [$iterm getAvgXY] - x y
+      set cell eco_delay_[llength $delay_cells]
+      insert_buffer -load_pins $pin -buffer_cell $eco_delay_cell -buffer_name $cell \
+        -net_name ${cell}_net -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      set new_net [$iterm getNet]
+      foreach term [$new_net getITerms] {
+        if {[$term isOutputSignal]} {
+          lappend delay_cells [[$term getInst] getName]
+        }
+      }
+      dict set touched_nets $net 1
+      dict set touched_nets [$new_net getName] 1
+      incr added
+    }
+    puts [format "eco delay round %d: %d endpoints under %.1f ps, %d cells, worst now %s ps" \
+      $round [dict size $ends] $eco_delay_target $added \
+      [join [lmap corner $corner_names {format %.1f [worst min $corner]}] /]]
+    if {!$added} {
+      break
+    }
+  }
+
+  # Fill makes way for the cells, and every other cell stays where it is.
+  if {[llength $delay_cells]} {
+    set fill_cells {}
+    foreach vt {L R SL} {
+      lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+    }
+    remove_fillers
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_delay_* [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    filler_placement $fill_cells
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+    check_placement -verbose
+  }
+}
+
 # RECORD
 set log [open $reports/7_eco_swaps.rpt [expr {$step eq "hold_slow" ? "w" : "a"}]]
 if {$step eq "hold_slow"} {
@@ -223,11 +302,18 @@ if {$step eq "hold_slow"} {
   write_db $output.odb
   exit
 }
+set log [open $reports/7_eco_delay.rpt w]
+puts $log "# Delay cells of the ECO stage and the nets to route again"
+foreach cell $delay_cells {
+  set pins [lmap term [[[[$block findInst $cell] findITerm Y] getNet] getITerms] {
+    if {[$term isInputSignal]} {format %s/%s [[$term getInst] getName] [[$term getMTerm] getName]} else continue
+  }]
+  puts $log "cell $cell $eco_delay_cell [join $pins " "]"
+}
+foreach net [dict keys $touched_nets] {
+  puts $log "net $net"
+}
+close $log
+puts "eco: [llength $delay_cells] delay cells, [dict size $touched_nets] nets to route"
 report_corners $reports/7_eco_estimate.rpt
-
 write_db $output.odb
-write_def $output.def
-write_verilog $output.v
-
-source [file join [file dirname [info script]] report_final.tcl]
-report_check_types -max_slew -max_capacitance -violators -digits 1 > $reports/7_eco_electrical.rpt

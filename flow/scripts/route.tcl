@@ -10,6 +10,8 @@ set route_hold_margin_hop 22.0   ;# ps, scan inputs fed from a flop on another c
 set route_hold_margin_data 18.0  ;# ps, register and macro inputs
 set route_hold_margin_leaf 12.0  ;# ps, scan inputs on one leaf, and endpoints whose worst
                                  ;# hold path starts at a port
+set route_hold_margin_writeback 8.0  ;# ps, endpoints held from wb_data, which gained 6.4 ps on
+                                     ;# average from global route to sign-off at FF (rel-960e34c)
 set route_slew_margin 20    ;# percent, detailed routes run longer than their guides
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -85,32 +87,40 @@ switch $::env(PNR_STEP) {
       }
     }
     set port_pins {}
+    set writeback_pins {}
     foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 100000 -endpoint_path_count 1 \
         -slack_max $route_hold_margin_data] {
       set end [get_property $path endpoint]
-      if {[get_property [get_property $path startpoint] direction] eq "input"
-          && [get_property $end lib_pin_name] ne "SI"} {
-        dict set port_pins [get_full_name $end] $end
+      set start [get_property $path startpoint]
+      if {[get_property $start direction] eq "input" && [get_property $end lib_pin_name] ne "SI"} {
+        if {[string match wb_data* [get_full_name $start]]} {
+          dict set writeback_pins [get_full_name $end] $end
+        } else {
+          dict set port_pins [get_full_name $end] $end
+        }
       }
     }
     set data_pins {}
     foreach pin [concat [get_pins -of_objects [get_cells -filter "ref_name=~SDFH*"] -filter "lib_pin_name==D"] \
         [get_pins -of_objects [get_cells -filter "ref_name==$macro_master"] -filter "direction==input"]] {
-      if {[get_property $pin lib_pin_name] ne "clk" && ![dict exists $port_pins [get_full_name $pin]]} {
+      if {[get_property $pin lib_pin_name] ne "clk" && ![dict exists $port_pins [get_full_name $pin]]
+          && ![dict exists $writeback_pins [get_full_name $pin]]} {
         lappend data_pins $pin
       }
     }
     set port_pins [dict values $port_pins]
+    set writeback_pins [dict values $writeback_pins]
     set_case_analysis 0 [get_ports scan_en]
     puts "hold classes: [llength $hop_pins] scan inputs across leaves, [llength $scan_pins] on one leaf,\
-      [llength $port_pins] endpoints held from a port, [llength $data_pins] register and macro inputs"
+      [llength $port_pins] endpoints held from a port, [llength $writeback_pins] from wb_data,\
+      [llength $data_pins] register and macro inputs"
 
     # The classes' pin lists are disjoint, and each false path is removed
     # with the list that set it.
     proc repair_hold_by_class {} {
-      global scan_pins port_pins data_pins route_setup_margin
+      global scan_pins port_pins writeback_pins data_pins route_setup_margin
       unset_case_analysis [get_ports scan_en]
-      foreach pins [list $scan_pins $port_pins $data_pins] {
+      foreach pins [list $scan_pins $port_pins $writeback_pins $data_pins] {
         set_false_path -hold -to $pins
       }
       repair_timing -hold -hold_margin $::route_hold_margin_hop -setup_margin $route_setup_margin
@@ -119,6 +129,8 @@ switch $::env(PNR_STEP) {
       unset_path_exceptions -hold -to $port_pins
       unset_path_exceptions -hold -to $scan_pins
       repair_timing -hold -hold_margin $::route_hold_margin_leaf -setup_margin $route_setup_margin
+      unset_path_exceptions -hold -to $writeback_pins
+      repair_timing -hold -hold_margin $::route_hold_margin_writeback -setup_margin $route_setup_margin
       set_case_analysis 0 [get_ports scan_en]
     }
 

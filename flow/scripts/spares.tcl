@@ -8,7 +8,7 @@
 # stops both.
 set db [ord::get_db]
 set spare_tie_fanout 30
-set spare_clock [[$block findBTerm clk] getNet]
+set spare_clocks [dict create clk [[$block findBTerm clk] getNet] axi_clk [[$block findBTerm axi_clk] getNet]]
 set spare_scan_enable [[$block findBTerm scan_en] getNet]
 set spare_power [$block findNet VDD]
 set spare_ground [$block findNet VSS]
@@ -20,8 +20,8 @@ foreach line [split [read $source] "\n"] {
   if {$line eq "" || [string index $line 0] eq "#"} {
     continue
   }
-  lassign $line island kind reach name master x y orient
-  dict lappend islands $island [list $name $master $x $y $orient]
+  lassign $line island kind reach name master x y orient clock
+  dict lappend islands $island [list $name $master $x $y $orient $clock]
 }
 close $source
 
@@ -31,7 +31,7 @@ dict for {island cells} $islands {
   set tied {}
   set fixed {}
   foreach cell $cells {
-    lassign $cell name master x y orient
+    lassign $cell name master x y orient clock
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     if {$inst eq "NULL"} {
       utl::error FLW 401 "Spare $name ($master) could not be created."
@@ -51,7 +51,7 @@ dict for {island cells} $islands {
       [$inst findITerm QN] connect $loop
       [$inst findITerm SI] connect $loop
       [$inst findITerm SE] connect $spare_scan_enable
-      [$inst findITerm CLK] connect $spare_clock
+      [$inst findITerm CLK] connect [dict get $spare_clocks $clock]
       lappend tied [$inst findITerm D]
     } else {
       foreach term [$inst getITerms] {

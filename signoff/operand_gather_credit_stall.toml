@@ -1,0 +1,15 @@
+include = ["signoff/operand_gather.limits.toml", "signoff/power_sources.toml", "signoff/operand_gather.design.toml"]
+
+[vars]
+# release 1.3, which adds STATUS.CREDIT_STALL to the patched copy by metal only on the release layout
+design = "build/eco/credit_stall/design.json"
+layout = "build/operand_gather/8_credit_stall"
+
+[files]
+synth = "build/eco/credit_stall/synth/results/asap7/operand_gather/base/1_2_yosys.v"
+
+[frozen]
+start = "build/operand_gather/7_eco.odb"
+keep = ["base_layers", "pins", "outline", "clock_tree"]
+layers = ["M8", "M9", "V8"]
+reason = "a metal-only change reconnects spare cells on the signal layers and leaves the base layers, pins, tree and power mesh as released"
