@@ -45,6 +45,7 @@ signoff: final eco views $(VIEW_EARLY) $(PNR_REPORTS)/7_eco_units.png
 	$(MAKE) --no-print-directory spare-arrivals || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory trial || status=1; \
+	$(MAKE) --no-print-directory credit-stall-release || status=1; \
 	exit $$status
 
 .PHONY: trial

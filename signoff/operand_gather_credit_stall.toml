@@ -13,3 +13,26 @@ start = "build/operand_gather/7_eco.odb"
 keep = ["base_layers", "pins", "outline", "clock_tree"]
 layers = ["M8", "M9", "V8"]
 reason = "a metal-only change reconnects spare cells on the signal layers and leaves the base layers, pins, tree and power mesh as released"
+
+# RELEASE 1.3 GOALS
+# The change keeps every cell of release 1.2.1 in place and reroutes only
+# the nets of its change file.
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.006
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
