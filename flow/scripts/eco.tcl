@@ -1,4 +1,10 @@
 set ::clock_tree_built 0
+# The swap session times both corners. make hands the route session's
+# PNR_CORNERS (slow) down to this step, its prerequisite, and run
+# rel-491bb15 then repaired hold at SS alone and left -4.1 ps at FF.
+if {$::env(PNR_STEP) eq "swap"} {
+  set ::env(PNR_CORNERS) "slow fast"
+}
 source [file join [file dirname [info script]] load_corners.tcl]
 
 set reports $::env(PNR_REPORTS)
