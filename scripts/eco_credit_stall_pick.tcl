@@ -571,7 +571,12 @@ lassign $decode - - decode_lows decode_highs
 # odd one, then a NAND2 of the two high terms
 set highs [lmap name $decode_highs {tap [$block findNet $name] "read address decode, high at 0x004"}]
 set lows [lmap name $decode_lows {tap [$block findNet $name] "read address decode, low at 0x004"}]
-lappend lows [qn_net $flop_d]
+# status[2]'s QN also drives its own island's gates and its scan successor,
+# so the read multiplexer, about 60 um away, takes it through a spare buffer
+# of that island. Wired directly, the net read 328 ps of slew at SS (run
+# rel-7ee72f0).
+set status_buffer [pick buf [inst_point [lindex $flop_d 0]] [[lindex $flop_d 0] getName]]
+lappend lows credit_stall_status_far
 set decode_gates {}
 set index 0
 while {[llength $lows] > 1} {
@@ -703,6 +708,8 @@ proc change_lines {} {
   lappend lines {*}[flop_input $flop_d credit_stall_status_next] ""
 
   lappend lines "# READ DATA BIT 2, u_axi_lite_regs.axi_rdata\[2\] with STATUS.CREDIT_STALL at 0x004"
+  lappend lines "eco_new_net credit_stall_status_far"
+  lappend lines {*}[wire $::status_buffer [dict create a [qn_net $flop_d]] credit_stall_status_far]
   foreach gate $::decode_gates {
     lassign $gate spare inputs output
     lappend lines "eco_new_net $output" {*}[wire $spare $inputs $output]

@@ -15,8 +15,8 @@ layers = ["M8", "M9", "V8"]
 reason = "a metal-only change reconnects spare cells on the signal layers and leaves the base layers, pins, tree and power mesh as released"
 
 # RELEASE 1.3 GOALS
-# The change keeps every cell of release 1.2.1 in place and reroutes only
-# the nets of its change file.
+# The change keeps every cell of release 1.2.1 in place (49,937 placed cells
+# in run rel-7ee72f0) and reroutes only the 41 nets of its change file.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
@@ -36,3 +36,13 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+[[goal]]
+figure = "placed_cells"
+min = 49937
+max = 49937
+
+[[goal]]
+figure = "nets_rerouted"
+min = 41
+max = 41
