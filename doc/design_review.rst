@@ -208,3 +208,80 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - A ``tool:`` row would make the release a listed miss. The trial's
        figures are recorded with ``--record`` like the release's.
      - the release and trial verdicts (release-960e34c, record-trial-960e34c)
+   * - T2
+     - An AXI input that no logic reads has no port buffer, because the
+       placement stage buffers only loaded ports. A fix that starts to read
+       it would wire the pin straight into a spare gate, and sign-off asks
+       for a buffer at every switching port.
+     - serious
+     - The islands near the AXI registers hold a second spare buffer, and
+       every AXI input pin lies within 30 um of a spare buffer. A change
+       that reads such a pin puts a spare buffer at it first.
+     - the spare check's AXI pin reach (28.2 um at most) and ``electrical``
+       on the release and trial configurations (rel-491bb15)
+   * - T3
+     - Delay cells added for hold in a stage after the ECO stage would
+       leave the trial, the views and the next metal change on a database
+       without them, and base layers that differ from the release GDS.
+     - serious
+     - The delay cells are the ECO stage's last step, inside the stage that
+       writes ``7_eco``, with only the nets that they split routed again.
+     - the trial's ``frozen`` against ``7_eco`` (rel-491bb15)
+   * - T5
+     - Release 1.2 stood 34.7 um^2 under the 6,400 um^2 goal. A second
+       ``clk`` flop in every island adds 29.2 um^2, and ``axi_clk`` flops
+       with their multiplexers and the tree and hold buffers that they bring
+       take the rest.
+     - serious
+     - The plan weighs every spare it adds against cells it takes out: the
+       80 XNOR2 gates go (-12.8 um^2), and only the six AXI islands and the
+       four islands by the STATUS registers take flops (+7.8 um^2 with
+       their multiplexers, inverters, buffers and ties).
+     - the ``cell_area_um2`` goal and the spare check's counts
+       (rel-491bb15)
+   * - T6
+     - The trial's change file names cells and nets of release 1.2's
+       global-route database, which a new base renames.
+     - minor
+     - The trial is picked again with ``make trial-pick`` on release
+       1.2.1's global-route database, with a fourth change that clones an
+       AXI register into an ``axi_clk`` spare flop.
+     - the trial's metal-only stage and sign-off run (rel-491bb15)
+
+   * - T1
+     - The shared part of the sign-off configuration fixed the synthesized
+       netlist, the design description and the unread-input list, and
+       included files cannot override one another. A change's configuration
+       would compare the changed layout with the old function, or fail to
+       load.
+     - serious
+     - The shared part keeps what every configuration shares. Each
+       configuration sets its netlist and design description, and the
+       unread-input list keeps ``axi_wdata[2]`` in an entry of its own on
+       the release 1.2.1 configurations. The change's configuration names
+       the patched copy's netlist and the design description that ``make
+       credit-stall`` writes beside it.
+     - ``equiv``, ``rtl``, ``bench`` and ``gatesim`` on the change's
+       configuration (rel-7ee72f0); the patched bench failing on release
+       1.2.1's RTL (``make credit-stall-fails``)
+   * - T4
+     - The bench has the twelve runs that sign-off allows, so a thirteenth
+       would not count at a release, and sign-off draws mutants over every
+       module, so no run can be limited to the changed lines.
+     - serious
+     - The new checks join the credits, AXI and reset runs. The record
+       names the mutants on the changed lines and any changed line left
+       uncovered.
+     - ``bench``, ``coverage`` and ``mutants`` on the change's configuration
+       (rel-7ee72f0) and in CI (``--only design,bench``)
+   * - T6
+     - The change's taps load existing nets on paths near the setup goal.
+       A second bench with coverage and mutants in CI would pass the
+       20-minute aim. Both jobs need a full run each.
+     - minor
+     - The change file's pick times the tapped nets before and after. CI
+       runs the patched bench with ``--only design,bench``. The change's
+       patches, model, testbench and change file were written while
+       release 1.2.1 was built, and release 1.3 is built by the same
+       ``make signoff``.
+     - the pick report (``credit_stall_pick.rpt``); CI; run rel-7ee72f0

@@ -2,14 +2,23 @@ Integration notes
 =================
 
 These notes are for the SM quadrant that instantiates ``operand_gather``.
-The port behaviour is in the interface note and is not repeated here. Every
-figure comes from run rel-960e34c (``make signoff`` on a fresh clone of the
-release 1.2 commit ``960e34c``, with an empty build folder) unless another
-run is named. Release 1.2 is not signed off, since it misses the hold
-margin kept for the quadrant on one endpoint ("Hold margin"). Release 1.1
-(commit ``9f51fc0``, run rel-9f51fc0) is the signed-off release, and its
-notes are in that commit. No quadrant-level place and route has been run, so none of these figures has been seen from the quadrant's
-side except in the stand-in described under "Views read back".
+The port behaviour is in the interface note and is not repeated here.
+Release 1.2.1 (commit ``7ee72f0``, run rel-7ee72f0) is the current layout,
+with spare flops on both clocks, and release 1.3 changes its metal only
+("Release 1.3"). Neither is signed off: release 1.2.1 misses the port skew
+limit on the writeback input group (72.5 ps at SS against 46.9 ps), and
+release 1.3 keeps that miss. Release 1.1 (commit ``9f51fc0``, run
+rel-9f51fc0) is the signed-off release, and its notes are in that commit.
+Figures come from run rel-960e34c (release 1.2) where no run is named, and
+release 1.2.1's own figures name rel-7ee72f0. No quadrant-level place and
+route has been run, so none of these figures has been seen from the
+quadrant's side except in the stand-in described under "Views read back".
+
+Release 1.2.1 at a glance (run rel-7ee72f0): 49,937 placed cells with
+1,086 spares and 11 delay cells, 6,365.9 um^2, setup +10.8 ps, hold +14.5,
++14.2 and +7.9 ps at SS, TT and FF, ``clk`` skew 175.0 ps, port skew
+72.5 ps at SS and 51.0 ps at TT, 118.7 mW sustained, idle 6.3% of full
+load, IR drop 1.13%.
 
 Clocks and resets
 -----------------
@@ -201,10 +210,10 @@ better inside the block. Global route repairs hold to a margin for each
 class of endpoint (scan hops across clock leaves 22 ps, scan hops on one
 leaf and endpoints held from a port 12 ps, registers and macro inputs
 18 ps, derived in the plan), and the ECO stage to 8 ps where a slower twin
-exists. Release 1.2 misses that margin on one endpoint: ``req_data[22]``
-into ``u_request_decoder.tag[6]`` keeps +1.7 ps at FF, and the next is
-+6.6 ps. The quadrant must time that input with flat timing, or take
-release 1.1, which keeps +7.4 ps with 3,728 hold buffers (run rel-9f51fc0).
+exists, then puts a delay cell in front of any endpoint still under 8 ps.
+Release 1.2 missed that margin on one endpoint (+1.7 ps at FF on
+``req_data[22]`` into ``u_request_decoder.tag[6]``). Release 1.2.1 keeps
++7.9 ps at FF (run rel-7ee72f0).
 
 Power and IR drop
 -----------------
@@ -270,8 +279,8 @@ Test
   and holds the register file's chip enables low. It must be low in
   functional operation.
 - There are 16 chains. Chains 0 to 14 are on ``clk`` with 442 or 443 flops
-  each, the 80 spare flops among them, and chain 15 is on ``axi_clk`` with
-  77 flops. ASAP7's scan
+  each, the 84 ``clk`` spare flops among them, and chain 15 is on
+  ``axi_clk`` with 89 flops, 12 of them spares. ASAP7's scan
   flop has only an inverting output, so a chain inverts at each flop, and a
   bit leaves ``scan_out`` inverted when the chain length is odd.
 - The chains are stitched after the clock tree, leaf by leaf, so that
@@ -281,30 +290,68 @@ Test
 Spare cells
 -----------
 
-From release 1.2 the block holds 1,120 spare cells in 67 islands, tied off
-and placed fixed, for fixes after tape-out that change metal only. Every
-functional register stands within 20 um of an island that holds a spare
-flop and one gate of every kind (inverter, buffer, NAND2, NOR2, AOI21,
-OAI21, AOI22, OAI22, XOR2, XNOR2 and an AO22 for a hold multiplexer), all
-LVT. The plan's section "Spare cells" gives the model and the contents.
+The block holds 1,086 spare cells in 67 islands, tied off and placed fixed,
+for fixes after tape-out that change metal only. Every functional register
+stands within 20 um of an island that holds a ``clk`` spare flop and one
+gate of every kind (inverter, buffer, NAND2, NOR2, AOI21, OAI21, AOI22,
+OAI22, XOR2 and an AO22 for a hold multiplexer), all LVT, and every AXI
+register within 20 um of an island with two ``axi_clk`` spare flops. The
+plan's section "Spare cells" gives the model and the contents.
 
 - ``spares/inventory.tsv`` in the hand-off lists every spare with its
-  island, instance, cell, place, orientation and whether a change has used
-  it. A fix is planned from it: the nearest free spares of the kinds that
-  the fix needs, and their island's tie cell, whose net each input leaves.
-  ``spares/check.rpt`` is the spare check on the released layout.
+  island, instance, cell, place, orientation, whether a change has used it
+  and, for a flop, its clock. A fix is planned from it: the nearest free
+  spares of the kinds that the fix needs, and their island's tie cell,
+  whose net each input leaves. ``spares/check.rpt`` is the spare check on
+  the released layout.
+- ``spares/arrivals_SS.rpt`` and ``spares/arrivals_FF.rpt`` give each
+  spare flop's clock arrival beside the range of the functional registers
+  on its clock within 20 um of its island. A change file's new paths
+  between a spare flop and those registers must be timed with that skew.
 - Spare gate inputs and spare flop D pins are tied low, and gate outputs
   are open. The quadrant's own spare-cell tools must leave them so, and
   must not remove, resize or fill over them.
-- Spare flops are clocked from ``clkbuf_spare_flops``, a branch of the
-  ``clk`` tree of their own, and sit in the scan chains. A fix that uses one
-  leaves the tree's sinks and the 16 chains as they are.
+- ``clk`` spare flops are clocked from ``clkbuf_spare_flops``, a branch of
+  the ``clk`` tree of their own, and ``axi_clk`` spare flops are sinks of
+  the ungated ``axi_clk`` tree. All sit in the scan chains (``axi_clk``
+  ones in chain 15). A fix that uses one leaves the tree's sinks and the
+  16 chains as they are. A register that the RTL keeps behind a clock gate
+  is rebuilt on a spare flop with a hold multiplexer, since a metal change
+  cannot reach a gated clock.
+- An AXI input that no logic reads has no port buffer. A fix that reads
+  one takes a spare buffer at the pin first (every AXI input is within
+  30 um of one).
 - A fix is made with ``make metal-eco ECO=eco/NAME.tcl`` on the signed-off
   build, which reconnects the spares and routes only the touched nets, and
   is signed off with a configuration like
   ``signoff/operand_gather_eco_trial.toml``, whose ``[frozen]`` table keeps
   the base layers, pins, outline, clock tree and the M8, V8 and M9 mesh.
   The views of the changed layout must then be written again.
+
+Release 1.3
+-----------
+
+Release 1.3 adds STATUS bit 2, CREDIT_STALL (read, write 1 to clear), by
+metal only on release 1.2.1's base layers; the interface note describes
+the bit. Its hand-off is ``build/handoff_credit_stall/`` of run
+rel-7ee72f0, with its own ``MANIFEST``:
+
+- the changed layout's GDS, netlist, SPEF and Liberty for SS, TT and FF,
+  written from the changed layout one corner a session;
+- the abstract LEF, which must equal release 1.2.1's byte for byte, so the
+  quadrant's floorplan and routing of release 1.2.1 stand;
+- ``spares/inventory.tsv`` with the spares that the change uses marked;
+- ``masks.rpt``, the layers whose shapes differ from release 1.2.1's GDS
+  and how many differ on each. No base layer is among them. M1 shapes
+  outside the placed cells count as metal, since the router lands on pins
+  there.
+
+The quadrant must take the new Liberty and SPEF for timing. Its own
+timing of release 1.2.1 otherwise stands, since the change only loads
+eleven existing nets (the read address decode, ``data_take``, the status
+write term, ``~rst_q``, the two credit-stall terms and the read data
+gate's inputs), each with 185 ps of setup or more at SS on the global-route
+estimate.
 
 Hand-off views
 --------------

@@ -444,14 +444,22 @@ every other wire held as the metal-only stage holds it, inside the stage
 that writes ``7_eco``, so the release layout, the trial's start and the
 views all include them. On release 1.2's layout it took 11 cells and
 21 nets (1 minute 56 seconds of routing at 6.3 GB), and sign-off then read
-+8.5 ps at FF for +1.7 ps (trial e3).
++8.5 ps at FF for +1.7 ps (trial e3). Release 1.2.1 took 11 cells too.
 
 The writeback inputs gain at sign-off, so they take 6 ps of margin at the
 tree stage and 8 ps at global route instead of 10 and 12 ps. In release
 1.2.1 the spares' new contents changed the tree, and the writeback group
-(1,032 registers behind one gate) came 32 ps ahead of the mean against 37 ps
-in release 1.2. Its ports then took up to 2,668 hold buffers against 1,851
-(trials t2 to t6).
+(1,032 registers behind one gate) came 15 to 32 ps ahead of the mean on
+placement estimates, against 37 ps in release 1.2. Its ports then took up
+to 2,668 hold buffers against 1,851 (trials t2 to t6, run record 15). With
+a lead of 40 ps the tree stage put the group's gate on the root net and
+the ports took 530, but sign-off read the group 72.5 ps ahead of the mean
+at SS, over the 46.9 ps port skew limit (run rel-7ee72f0). The lead must
+keep the group within that limit, which release 1.2's one level down did
+with 0.2 ps to spare.
+
+Release 1.2.1 (run rel-7ee72f0) leaves 4,234 hold buffers and 11 delay
+cells and reads +14.5, +14.2 and +7.9 ps at SS, TT and FF.
 
 The early select clock stays. The select registers of all eight lane groups
 are merged by synthesis into eight flops, because every select bit is a
@@ -748,7 +756,8 @@ metal-eco ECO=eco/NAME.tcl`` routes only what a change touches:
   detailed router deletes the wires and reads the guides of special nets
   too, and are put back afterwards.
 - The global and detailed routers then route only the touched nets, on the
-  flow's layers, on 8 threads. The router's pin access catalog is cleared
+  flow's layers, on 8 threads (``flow/scripts/held_route.py``, which the
+  ECO stage's delay cells use too). The router's pin access catalog is cleared
   first, since ``7_eco`` mixes access points from the first route with
   new ones, and writing them back failed.
 - A check session compares the written database with ``7_eco``: every

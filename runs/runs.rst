@@ -402,3 +402,93 @@ taps, fill excluded.
      - 55,304
      - 6,520
      - same (records: SIGNOFF OPEN on the hold goal; release: SIGNOFF FAIL on it, 29 checks passed with the lock compared; 16 of 16 faults caught)
+   * - e3 (ECO stage with delay cells on a copy of release 1.2's finished layout, sign-off's ``slack`` only)
+     - ECO
+     - +10.3
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 55,315
+     - 6,521
+     - `Spare flops on both clocks and hold at its cause <15-release-121.rst>`_ (11 delay cells, 21 nets routed with the rest held)
+   * - t1 to t6 (tree and global-route trials of release 1.2.1)
+     - global route
+     - +23.6 to +25.9
+     - 0
+     - +0.4 to +12.0
+     - 0
+     - 
+     - 50,282 to 51,790 (standard cells)
+     - 6,393 to 6,504
+     - same (4,671 to 6,178 hold buffers against 4,232 in release 1.2)
+   * - t7 (writeback lead 40 ps; the global-route database of rel-7ee72f0)
+     - global route
+     - +23.0
+     - 0
+     - +8.0
+     - 0
+     - 
+     - 49,837 (standard cells)
+     - 6,361
+     - same (4,234 hold buffers)
+   * - rel-491bb15 (make signoff, clean clone beside the locked limits; stopped in the views step)
+     - routed, ECO with hold at SS alone
+     - +10.8
+     - 0
+     - -4.1 (flow, FF)
+     - 0
+     - 0
+     - 55,243
+     - 6,520
+     - same (the ECO stage's swap session had inherited PNR_CORNERS=slow)
+   * - rel-7ee72f0 (make signoff at 7ee72f0 in the same clone and build, ECO stage onward)
+     - ECO, GDS, views, trial, release 1.3, SIGNOFF FAIL (clocks: port skew)
+     - +10.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 55,254
+     - 6,521
+     - same (every other check and every goal passes; ten of ten own checks)
+   * - rel-7ee72f0, trial configuration (8_trial, in the same run)
+     - metal-only trial, SIGNOFF FAIL (clocks: port skew)
+     - +10.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 55,254
+     - 6,521
+     - same (frozen passes: 0 cells added or moved, 16 nets rerouted)
+   * - record-7ee72f0, record-trial-7ee72f0, release-7ee72f0, faults-7ee72f0, maskfault-7ee72f0 (on the rel-7ee72f0 build)
+     - same layout
+     - +10.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 55,254
+     - 6,521
+     - same (record: SIGNOFF OPEN on port skew; 17 of 17 faults caught; the mask list fails on a deleted fin)
+   * - rel-7ee72f0, release 1.3 configuration (8_credit_stall, make credit-stall-release at f93aace on the same build)
+     - metal-only change of function, SIGNOFF FAIL (record: no figures yet; clocks: port skew, open)
+     - +10.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 55,254
+     - 6,521
+     - `STATUS.CREDIT_STALL by metal only <16-credit-stall.rst>`_ (frozen passes: 0 cells added or moved, 41 nets rerouted; equiv, rtl, bench and gatesim on the patched design pass)
+   * - record-credit-stall-7ee72f0, release-credit-stall-7ee72f0, csfails-7ee72f0 (on the rel-7ee72f0 build)
+     - release 1.3 layout
+     - +10.8
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 55,254
+     - 6,521
+     - same (record: SIGNOFF OPEN on port skew; release: SIGNOFF FAIL on it, 29 checks passed; the patched bench fails on release 1.2.1's RTL and netlists)

@@ -9,7 +9,7 @@ a rotate at 128-bit granularity and a 16-bit element swizzle assemble the
 tiles, and tiles leave on a credit-based port. Writeback enters as whole
 registers, and configuration and counters sit behind AXI4-Lite.
 
-![placement of the release 1.2 layout](runs/img/14_units.png)
+![placement of the release 1.2.1 layout](runs/img/15_units.png)
 
 The macros (blue) stand in a south and a north row, each pair facing over
 a pin channel that holds its banks' address and data registers (green).
@@ -19,57 +19,141 @@ crossbar takes the east of the block: the rotate, swizzle and tile output
 registers (orange) around the swizzle's multiplexers, the grey mass in the
 east half of the band. The 67 islands of spare cells are magenta. Grey
 cells are logic and buffers, whose names synthesis flattens, so only
-registers are coloured by unit. Run rel-960e34c, drawn by
+registers are coloured by unit. Run rel-7ee72f0, drawn by
 `flow/scripts/layout_picture.py --units` from the ECO stage's DEF (`make
 signoff` writes it as `build/operand_gather/reports/7_eco_units.png`).
 
-**Release 1.2** is commit `960e34c`, and it is **not signed off**. Run
-rel-960e34c is `make signoff` on a fresh clone of that commit beside the
-locked limits, with an empty build folder. Every sign-off check passed,
-but the project's hold goal of +6 ps is missed at FF on one port-held
-endpoint (+1.7 ps, `req_data[22]` to `u_request_decoder.tag[6]`), which
-stands in `signoff/pending` (see "Releases" and "Closed and open").
-Release 1.1 (commit `9f51fc0`) remains the signed-off release. The figures
-below are rel-960e34c's unless the run column names another. Records are
-in [runs/](runs/runs.rst), and "own" rows are the project's scripts (`make
-own-checks`).
+**Release 1.2.1** is commit `7ee72f0`, and it is **not signed off**. Run
+rel-7ee72f0 is `make signoff` from a fresh clone beside the locked limits,
+with an empty build folder (see "Releases" for how it was run). Every
+sign-off check passed except `clocks`: port skew is 72.5 ps at SS against
+46.9 ps, on the writeback input group, which stands in `signoff/pending`.
+Every release goal is held, hold at FF among them (+7.9 ps), and all ten
+own checks pass. **Release 1.3**, the STATUS.CREDIT_STALL bit by metal
+only, is built by the same run on release 1.2.1's base layers (see
+"Releases"). Release 1.1 (commit `9f51fc0`) remains the signed-off
+release. The figures below are rel-7ee72f0's unless the run column names
+another. Records are in [runs/](runs/runs.rst), and "own" rows are the
+project's scripts (`make own-checks`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | rel-960e34c, bench `test=workload` |
-| Transposed rate | full rate (1,000 beats per 1,000 cycles) | 1,000 | rel-960e34c, bench `test=workload` |
-| Latency, request to first beat | at most 8 cycles | 7 | rel-960e34c, bench `test=workload` |
-| Synthesized cells | about 48,000, at most 72,000 | 40,723 | rel-960e34c |
-| Placed cells in the routed layout, taps and fill excluded | about 48,000; release goal at most 50,400 | 49,987 with 1,120 spares (55,304 in the flow's count, with taps) | rel-960e34c |
-| Hold buffers | | 4,232 (release 1.1: 3,728) | rel-960e34c, `hold_buffers.py` |
-| Standard-cell area | release goal at most 6,400 um^2 | 6,365.3 um^2 with 140.0 um^2 of spares (release 1.1: 6,194.1) | rel-960e34c |
-| Spare cells | at least 1.5% of the standard-cell area; every register within 20 um of a complete island | 2.20%; 19.60 um at most | own, rel-960e34c |
-| Die area, fixed at RTL freeze | 33,200 to 33,240 um^2 | 33,230 um^2 (222.156 x 149.58 um) | rel-960e34c |
-| Utilization | 53% at the outline | 53.8% placed at freeze (place-4), 56.1% routed | rel-960e34c |
-| Setup, SS 0.63 V 100 C, 5% OCV | met; release goal +10 ps | +10.3 ps | rel-960e34c |
-| Hold, SS, TT and FF, both modes | met; release goal +6 ps kept for flat timing | +20.7, +12.0, **+1.7 ps** (goal missed at FF) | rel-960e34c |
-| Port skew, `clk` at SS | at most 46.9 ps | 46.7 ps | rel-960e34c |
-| Clock-pin slew at TT | at most 60 ps | 45.7 ps | rel-960e34c |
-| Data-pin slew | Liberty's 320 ps | no pin over | rel-960e34c |
-| Buffer at every switching port | every port | passed | rel-960e34c |
-| SLVT share | at most 35% | 5.9% | own, rel-960e34c |
-| Sustained power at TT | | 118.7 mW (89.1 mW macros) | rel-960e34c |
-| Idle power, standard cells, share of full load | at most 15% | 6.2% (1.94 of 31.42 mW) | own, rel-960e34c |
-| Static IR drop, fed at bump sites 50 um apart | at most 3% per rail | 1.13% VDD, 1.11% VSS | rel-960e34c |
-| Control outputs known after reset | none unknown | none, RTL and netlist | own, rel-960e34c |
-| Scan shift through 16 chains | every chain | 16 of 16, spare flops included | own, rel-960e34c |
-| Line and branch coverage | at least 90% | 98.7% and 98.0% | rel-960e34c (and in CI) |
-| DRC, LVS | clean | passed | rel-960e34c |
-| Hand-off views read back | Liberty within 5 ps of flat timing at SS, TT and FF | all 54 comparisons within; worst 2.24 ps | own, rel-960e34c |
-| Abstract: no obstruction over a pin, a clear path from the edge | every pin | 2,278 signal pins and 72 straps clear on all three pin lines | own, rel-960e34c |
-| Routing trial from the abstract | every edge, pin layer and rail | 2,294 nets, 0 violations, 0 unconnected | own, rel-960e34c |
-| Metal-only trial | only the touched nets rerouted, base layers kept | 12 nets rerouted, the change file's 12; 0 cells added, moved, removed or resized; `frozen` passed |  rel-960e34c, trial configuration |
+| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | rel-7ee72f0, bench `test=workload` |
+| Transposed rate | full rate (1,000 beats per 1,000 cycles) | 1,000 | rel-7ee72f0, bench `test=workload` |
+| Latency, request to first beat | at most 8 cycles | 7 | rel-7ee72f0, bench `test=workload` |
+| Synthesized cells | about 48,000, at most 72,000 | 40,723 | rel-7ee72f0 |
+| Placed cells in the routed layout, taps and fill excluded | about 48,000; release goal at most 50,400 | 49,937 with 1,086 spares and 11 delay cells (55,254 in the flow's count, with taps) | rel-7ee72f0 |
+| Hold buffers | | 4,234 (release 1.2: 4,232, 1.1: 3,728) | rel-7ee72f0, `hold_buffers.py` |
+| Standard-cell area | release goal at most 6,400 um^2 | 6,365.9 um^2 with 135.2 um^2 of spares (release 1.2: 6,365.3) | rel-7ee72f0 |
+| Spare cells | at least 1.5% of the standard-cell area; every register within 20 um of a complete island; every AXI register within 20 um of an `axi_clk` spare flop | 2.12%; 19.60 um at most; 18.44 um at most | own, rel-7ee72f0 |
+| Die area, fixed at RTL freeze | 33,200 to 33,240 um^2 | 33,230 um^2 (222.156 x 149.58 um) | rel-7ee72f0 |
+| Utilization | 53% at the outline | 53.8% placed at freeze (place-4), 56.1% routed | rel-7ee72f0 |
+| Setup, SS 0.63 V 100 C, 5% OCV | met; release goal +10 ps | +10.8 ps | rel-7ee72f0 |
+| Hold, SS, TT and FF, both modes | met; release goal +6 ps kept for flat timing | +14.5, +14.2, +7.9 ps | rel-7ee72f0 |
+| Port skew, `clk` at SS | at most 46.9 ps | **72.5 ps** (missed, writeback group; 51.0 ps at TT) | rel-7ee72f0 |
+| Clock-pin slew at TT | at most 60 ps | 47.3 ps | rel-7ee72f0 |
+| Data-pin slew | Liberty's 320 ps | no pin over | rel-7ee72f0 |
+| Buffer at every switching port | every port | passed | rel-7ee72f0 |
+| SLVT share | at most 35% | 5.9% | own, rel-7ee72f0 |
+| Sustained power at TT | | 118.7 mW (89.1 mW macros) | rel-7ee72f0 |
+| Idle power, standard cells, share of full load | at most 15% | 6.3% (1.99 of 31.50 mW) | own, rel-7ee72f0 |
+| Static IR drop, fed at bump sites 50 um apart | at most 3% per rail | 1.13% | rel-7ee72f0 |
+| Control outputs known after reset | none unknown | none, RTL and netlist | own, rel-7ee72f0 |
+| Scan shift through 16 chains | every chain | 16 of 16, spare flops included (chain 15: 89 flops, 12 spares) | own, rel-7ee72f0 |
+| Line and branch coverage | at least 90% | 98.7% and 98.0% | rel-7ee72f0 (and in CI) |
+| DRC, LVS | clean | passed | rel-7ee72f0 |
+| Hand-off views read back | Liberty within 5 ps of flat timing at SS, TT and FF | all 54 comparisons within; worst 1.22 ps | own, rel-7ee72f0 |
+| Abstract: no obstruction over a pin, a clear path from the edge | every pin | 2,278 signal pins and 72 straps clear on all three pin lines | own, rel-7ee72f0 |
+| Routing trial from the abstract | every edge, pin layer and rail | 2,294 nets, 0 violations, 0 unconnected | own, rel-7ee72f0 |
+| Metal-only trial | only the touched nets rerouted, base layers kept | 16 nets rerouted, the change file's 16; 0 cells added, moved, removed or resized; `frozen` passed | rel-7ee72f0, trial configuration |
 
 ## Releases
 
 Each release is built by `make signoff` from its commit, beside the locked
 limits, with an empty build folder; its release verdict is
 `signoff run signoff/operand_gather.toml --release` on that build.
+
+### Release 1.3: STATUS.CREDIT_STALL by metal only on release 1.2.1 (not signed off)
+
+Commit `f93aace`. It is a metal-only change on release 1.2.1's base layers:
+STATUS gets bit 2, CREDIT_STALL (read, write 1 to clear), set by a beat
+that could not start for want of a credit whether or not COUNT_EN is set.
+The frozen RTL, testbench, model and scripts are release 1.2.1's; the
+function change is the patch `eco/credit_stall.patch`, which `make
+credit-stall` applies to a copy, and the layout change is the change file
+`eco/credit_stall.tcl`, derived from the patched netlist by `make
+credit-stall-pick` and built by the metal-only stage
+([run record](runs/16-credit-stall.rst)).
+
+- The change uses 23 spares of 5 islands (i19, i20, i27, i28, i30): two `axi_clk` flops (write data
+  bit with a hold multiplexer, clear command), two `clk` flops (edge
+  detect, sticky bit), a buffer at `axi_wdata[2]`, the read data bit's gate
+  rebuilt from an AOI22 with the 0x004 decode, and spare buffers and
+  inverters as hold delay and on one long net. It loads eleven existing
+  nets, each with 185 ps of setup or more.
+- The metal-only stage rerouted its 41 nets with 0 violations in 2 minutes
+  23 seconds at 6.6 GB, and held every other routed net and the M8, V8
+  and M9 shapes unchanged.
+- In run rel-7ee72f0 (`make credit-stall-release` at `f93aace` on that
+  build, the step that `make signoff` ends with) the change's sign-off
+  passed every check but release 1.2.1's port skew (open) and `record`,
+  `frozen`, `equiv`, `rtl`, `bench` and `gatesim` on the patched design
+  included, and held its goals: hold +7.9 ps, setup +10.8 ps, 0 cells
+  added, moved or resized, 49,937 placed cells and 41 nets rerouted. The
+  scan shift check passed on all 16 chains of the changed netlist.
+- The mask list names 13 changed masks, M1 to M7 and V1 to V6, and no base
+  layer; the hand-off `build/handoff_credit_stall` holds 18 files, its
+  abstract equal byte for byte to release 1.2.1's.
+- Run record-credit-stall-7ee72f0 (`--record` on that build, tree of
+  `b730cab`) read SIGNOFF OPEN, 28 checks passed with only the pending port
+  skew open, and its figures are committed as `d7a0b01`. Run
+  release-credit-stall-7ee72f0 (`--release`, tree of `d7a0b01`): **SIGNOFF
+  FAIL**, 29 checks passed with the lock compared, `frozen`, `goals` and
+  `record` included; `clocks` fails on release 1.2.1's port skew.
+- The patched bench fails on release 1.2.1's RTL and on its synthesized
+  and final netlists, in the five runs that read the new bit (run
+  csfails-7ee72f0, `make credit-stall-fails
+  CREDIT_STALL_GATES=build/operand_gather/7_eco`), and CI runs it on the
+  patched copy.
+
+### Release 1.2.1: spare flops on both clocks and hold at its cause (not signed off)
+
+Commit `7ee72f0`; `acf59ae` after it adds the pending rows, and the
+commits after that change only the sign-off record and documents. The RTL,
+testbench, constraints and outline are release 1.2's. The spares keep
+release 1.2's 67 islands: the XNOR2 of every set goes, the six islands by
+the AXI registers take two `axi_clk` spare flops each with a hold
+multiplexer, inverters and a pin buffer, and the four by the STATUS
+registers a second `clk` flop (1,086 cells, 135.2 um^2). The ECO stage
+ends with delay cells on the endpoints still under 8 ps, routing only the
+nets they split with every other wire held. The trial is picked again on
+this layout, with a fourth change that clones an AXI register into an
+`axi_clk` spare flop ([run record](runs/15-release-121.rst), with the
+before-and-after table for releases 1.1, 1.2 and 1.2.1).
+
+- Run rel-7ee72f0: `make signoff THREADS=8` on a fresh clone of `491bb15`
+  beside the locked limits, with an empty build folder, to the ECO stage;
+  then, after `7ee72f0` fixed the ECO stage's corners, `make signoff` in
+  the same clone at `7ee72f0`, which reran the ECO stage onward. Every
+  sign-off check passed except `clocks` (port skew 72.5 ps at SS and
+  51.0 ps at TT, the writeback input group), and every goal held: 49,937
+  placed cells, 6,365.9 um^2, setup +10.8 ps, hold +14.5, +14.2 and
+  +7.9 ps. All ten own checks passed, and the hand-off holds 40 files.
+- The trial in that run rerouted its 16 nets with 0 violations in
+  1 minute 40 seconds at 5.4 GB, and its sign-off run passed every check
+  but the same `clocks` items, `frozen` included (0 cells added, moved,
+  removed or resized, 16 nets rerouted).
+- Runs record-7ee72f0 and record-trial-7ee72f0 (`--record` on that build,
+  tree of `acf59ae`) renewed `runs/signoff.csv`, committed as `b730cab`;
+  each read SIGNOFF OPEN, 28 checks passed with the lock compared and only
+  the pending port skew open.
+- Run release-7ee72f0 (`--release` on that build, tree of `b730cab`):
+  **SIGNOFF FAIL**, 29 checks passed with the lock compared, `record` and
+  `goals` included; `clocks` fails on port skew, which the release bars do
+  not allow open.
+- Run faults-7ee72f0 (`make own-faults THREADS=4` on that build): 17 of 17
+  faults caught, `spare_axi_flop_on_clk` and `spare_island_removed` among
+  them.
 
 ### Release 1.2: spare cells and the metal-only stage (not signed off)
 
@@ -198,43 +282,48 @@ full-size RTL with `FULL_SWIZZLE_GROUPS` = 8 (frozen at `6227e6d`), the
 bench with coverage and mutants, the kit set-up without the withdrawn
 256x128 macro, synthesis, the constraints for both modes, the outline fixed
 at the freeze figures and held by its goal, the flow from floorplan to GDS
-with the ECO stage, every sign-off check on the release 1.1 and 1.2
-layouts, the release 1.1 goals, the spare cells and their check, the
-metal-only ECO stage and its trial with `frozen` passing, the hand-off
-views read back against flat timing, the abstract with reachable pins and
-its routing trial, and the own checks, each seen to fail on its fault
-input (`make own-faults`).
+with the ECO stage and its delay cells, every sign-off check on the
+release 1.1 and 1.2 layouts, the release 1.1 goals, the release 1.2 goals
+on the release 1.2.1 layout (hold at FF +7.9 ps), the spare cells on both
+clocks and their check, the spare flops' clock arrivals, the metal-only
+ECO stage and its trial with `frozen` passing, the STATUS.CREDIT_STALL
+patch, its bench and its change file through the metal-only stage, the
+hand-off views read back against flat timing, the abstract with reachable
+pins and its routing trial, and the own checks, each seen to fail on its
+fault input (`make own-faults`, `make credit-stall-masks-fault`).
 
 Open:
 
-- Release 1.2 misses its hold goal: +1.7 ps at FF against +6 ps, on one
-  port-held endpoint (`req_data[22]` to `u_request_decoder.tag[6]`; the
-  next is +6.6 ps). The spare flops' clock branch made the tree builder
-  pad the ungated registers' tree further, which holds most port
-  registers. The tree stage now moves that root up the delay chain, which
-  mended port skew (52.9 to 46.7 ps) but left this endpoint 4.3 ps short,
-  and the ECO stage has no slower twin left on its path. It stands in
-  `signoff/pending` for the release and trial configurations, so both
-  read SIGNOFF OPEN and the release bars fail. Setup is +10.3 ps against
-  the goal of +10 and port skew 46.7 ps against 46.9, with little left.
-- The spares raised hold buffers from 3,728 to 4,232, clock skew from 114.7
-  to 161.4 ps, and idle power from 4.7% to 6.2% of full load.
+- Release 1.2.1 misses port skew: 72.5 ps at SS and 51.0 ps at TT against
+  46.9 ps, on the writeback input group (1,452 port registers over at SS).
+  The tree stage's 40 ps lead for that group put its gate on the root net,
+  which cut the writeback ports' hold buffers from 2,431 to 530 but left
+  the group too far ahead of the mean. It stands in `signoff/pending` for
+  the release, trial and release 1.3 configurations, so none is signed off
+  and the release bars fail. The next tree must keep the gate one level
+  down, as release 1.2 did (46.7 ps), and find the 400 to 600 hold buffers
+  that this costs elsewhere (run record 15).
+- Release 1.2.1 and 1.3 were built by one `make signoff` run in two parts
+  on one build folder (a fresh clone of `491bb15` to the ECO stage, then
+  `7ee72f0` onward); no single uninterrupted run of `7ee72f0` was made.
+- Setup is +10.8 ps against the goal of +10 ps, and clock skew rose to
+  175.0 ps. Spare flops by the writeback group arrive up to 94.8 ps after
+  their neighbours at SS; the hand-off gives the offsets, and a change file
+  there must time its paths with them.
 - One mutant survives, the reset of `u_event_counters.clear_seen`. It is
   equivalent: it differs only when `rst_n` is released while an AXI clear
   is asserted, and the counters are zero in that cycle either way (review
-  table, row C6). The mutant bars pass (30 of 30 and 19 of 20).
+  table, row C6).
 - No quadrant-level run has read the views; the stand-in in tests/cases is
   the only top that has. No shift-mode timing model is written; the
   quadrant times scan shift flat.
 - The stand-in drives most inputs with ideal edges and a few through a
   `BUFx2`; an edge slower than the SDC's driver is extrapolated in the
   models' check tables and has not been compared with flat timing.
-- The routing trial uses OpenROAD's router only. It also routed release
-  1.0's abstract, since that router lets a wire land on a pin inside its
-  macro's own obstruction; another router's pin access rules and the
-  quadrant's real floorplan are not covered.
-- The metal-only trial keeps the function. No functional change has been
-  taken through the stage yet, and the stage writes no new views.
+- The routing trial uses OpenROAD's router only. Another router's pin
+  access rules and the quadrant's real floorplan are not covered.
+- The mask list counts M1 shapes outside the placed cells as metal, so a
+  change whose router lands on a pin changes the M1 mask too.
 - The delay cells `HB1xp67` to `HB4xp67` were judged at global route only
   and stay barred.
 
@@ -247,21 +336,28 @@ folder.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the CI test: bench, coverage and mutants through `signoff`, the flow through placement, the floorplan check and `signoff run --early` |
+| `.ci/run` | the CI test: bench, coverage and mutants through `signoff`, the patched bench of release 1.3 (`--only design,bench`), the flow through placement, the floorplan check and `signoff run --early` |
 | `make kit` | run-time copy of the ASAP7 platform without `fakeram_256x128` |
 | `make synth` | ORFS synthesis |
 | `make place` | floorplan on the fixed outline, macros, pins, power grid, scan flops, placement |
 | `make place-check` | the placed design against the fixed outline, the floorplan and the scan targets |
 | `make final` | scan stitching, clock trees, routing, fill, netlist, SPEF and GDS |
-| `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup, slew and hold, a new GDS and the layout picture |
+| `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup, slew and hold, delay cells on the endpoints still under 8 ps with only their nets routed again, a new GDS and the layout picture |
 | `make views` | hand-off views: late and early Liberty per corner with setup and hold tabled over the input edge, each corner in its own session, LEF, GDS, netlist, SPEF, SDC, port slack per corner |
 | `make own-checks` | the project's own checks on the ECO layout, the view read-back and the spare check (counts, tie-off, area share and reach against `flow/spares/islands.txt`) included |
 | `make own-faults` | each own check on a copy of the layout, views or kit with its fault from tests/faults; passes when every check fails |
 | `make hold-report` | on a finished build: hold buffers by what they feed at the tree, global-route and ECO stages, and the hold slack that each class of endpoint loses from global route to sign-off at FF |
-| `make signoff` | `make final`, `make eco`, `make views`, the whole `signoff` run on the ECO layout, the own checks, the hand-off folder `build/handoff`, and `make trial` |
+| `make signoff` | `make final`, `make eco`, `make views`, the whole `signoff` run on the ECO layout, the own checks, the spare flops' clock arrivals, the hand-off folder `build/handoff`, `make trial` and `make credit-stall-release` |
+| `make spare-arrivals` | each spare flop's clock arrival at SS and FF beside the functional registers on its clock within 20 um of its island |
 | `make metal-eco ECO=eco/NAME.tcl` | the metal-only ECO stage: the change file reconnects cells of the ECO layout, only the nets it touches are routed again, and stage `8_NAME` gets its database, DEF, netlist, SPEF and GDS, with its report (touched nets, held nets compared, time and memory) |
 | `make trial` | `make metal-eco ECO=eco/trial.tcl`, the sign-off run of `signoff/operand_gather_eco_trial.toml` on `8_trial`, and the scan shift and spare checks on it |
 | `make trial-pick` | picks the trial's cells and nets again on the global-route database and writes `eco/trial.tcl` |
+| `make credit-stall` | the release 1.3 patch (`eco/credit_stall.patch`) applied to a copy of the RTL, testbench and model under `build/eco/credit_stall`, with its design description |
+| `make credit-stall-synth` | synthesis of the patched copy |
+| `make credit-stall-fails` | the patched bench on the frozen RTL (and, with `CREDIT_STALL_GATES`, on a layout's netlist); passes only when the new checks fail |
+| `make credit-stall-pick` | derives `eco/credit_stall.tcl` from the patched netlist's difference on the global-route database: taps, spares of the nearest islands, hold delay from spares |
+| `make credit-stall-release` | release 1.3: the patched copy and netlist, `make metal-eco ECO=eco/credit_stall.tcl`, the sign-off run of `signoff/operand_gather_credit_stall.toml`, the scan shift and spare checks, the changed layout's views, the mask list and the hand-off folder `build/handoff_credit_stall` |
+| `make credit-stall-masks-fault` | the mask list on a copy of the release GDS with one fin deleted; passes when the mask list fails |
 | `make spare-plan` | plans the spare islands again on the floorplan and writes `flow/spares/islands.txt` (`SPARE_DENSITY_DB` names the placed database that gives the cell density) |
 | `make handoff` | collects the hand-off folder with its manifest from the views, the sign-off run and the own checks |
 | `make bench` | `signoff run --only lock,design,bench,coverage,mutants` |
