@@ -41,6 +41,7 @@ TRIAL_REPORTS := $(PNR_REPORTS)/own_trial
 signoff: final eco views $(VIEW_EARLY) $(PNR_REPORTS)/7_eco_units.png
 	@status=0; \
 	signoff run $(CONFIG) -j 12 || status=1; \
+	$(MAKE) --no-print-directory port-groups || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory spare-arrivals || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

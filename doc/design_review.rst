@@ -285,3 +285,64 @@ the test or run that covers it. Bench runs are named by their plusargs.
        release 1.2.1 was built, and release 1.3 is built by the same
        ``make signoff``.
      - the pick report (``credit_stall_pick.rpt``); CI; run rel-7ee72f0
+   * - U1
+     - Release 1.2.2: the kit's hold cells were tried already (trial e2), where
+       repair took ``HB4xp67`` for every buffer at the same count and more
+       area; at release 1.2.1's 4,234 hold buffers that ratio would put the
+       block about 56 um^2 over the area goal.
+     - serious
+     - The cells are freed only for the writeback inputs' repair, where
+       endpoints took chains of ``BUFx2``, and tier by tier from the largest
+       down, so each endpoint takes the smallest cell that covers its need
+       (plan, "Budgets"). Trials t2 (``HB4xp67`` alone), t3 (``HB1xp67`` and
+       ``HB2xp67``) and t5 (tiers) at global route; the detailed route of
+       the release run shows their pin access.
+     - the trial table in the run record "Port windows and hold cells
+       (release 1.2.2)"; ``cell_area_um2``, ``placed_cells`` and ``drc`` in
+       the release run
+   * - U2
+     - The drift term took the fall of the ``clk`` mean from global route to
+       sign-off, which every register shares and which cancels; with it the
+       writeback lead could be 18 ps at most, about 1,120 cells over the
+       goal.
+     - serious
+     - Each port unit's window at each corner takes its own earliest and
+       latest register at the stage's final report and their measured
+       drift to sign-off (``flow/port_drift.txt``), plus 5 ps.
+     - the tree stage's and the global-route stage's window reports; the
+       ``clocks`` items on ``clk`` at SS, TT and FF in the release run
+   * - U3
+     - The lead setting is a floor, not a set point: the nearest tap due
+       early enough was the root net, and 40 ps gave 72.5 ps at sign-off; a
+       window check alone can stop the stage but cannot bring the group back.
+     - serious
+     - After the last clock edit the tree stage times the writeback group
+       on the taps nearest its aim and keeps the best one inside its
+       window, moves the ungated registers and any other gate whose units
+       fall outside, and checks every unit after its last edit, stopping
+       with FLW-0307; the global-route stage checks again at SS, TT and FF
+       and stops with FLW-0308.
+     - the tree stage's window report (``4_cts.log``), the global-route
+       window logs (``5_groute_windows_*.log``), and ``make
+       port-window-fault`` (in ``make own-faults``), which stops on an
+       unmeetable table
+   * - U4
+     - The budget covered only the early side: at SS 1,452 of 2,108 port
+       registers were over in release 1.2.1, and only 1,032 of them were
+       writeback registers; 394 tile output, 25 request and 26 reset and
+       scan registers stood late.
+     - serious
+     - Windows on both sides for every unit; the ungated registers come up
+       their delay chain and late gates take earlier taps until inside.
+       ``port_skew_ns`` is not made a goal, since it spans both clocks.
+     - ``make port-groups`` on releases 1.1, 1.2.1 and 1.2.2 (run record,
+       table by group and side); the ``clocks`` items in the release run
+   * - U5
+     - Reporting TT in the tree session would move every port budget that
+       its hold repair uses, since the SDC's reference register is chosen
+       across the loaded corners.
+     - minor
+     - TT is checked at global route in a session that loads it alone, as
+       SS and FF are there.
+     - the global-route stage's TT window log; the hold figures of the
+       release run at FF

@@ -461,6 +461,67 @@ with 0.2 ps to spare.
 Release 1.2.1 (run rel-7ee72f0) leaves 4,234 hold buffers and 11 delay
 cells and reads +14.5, +14.2 and +7.9 ps at SS, TT and FF.
 
+Port windows (from release 1.2.2). Sign-off holds every register on a port
+path within 46.9 ps of the ``clk`` mean at SS, TT and FF, on both sides. A
+shift that every register shares cancels, so the budget is each group's
+offset from the mean, not the mean's move. In release 1.2.1, 1,452 of the
+2,108 port registers stood over the limit at SS, on both sides: the 1,032
+writeback registers early (earliest 72.5 ps ahead), and 394 tile output
+registers (groups 2 to 4, to 67.2 ps), the 25 request registers (to
+55.6 ps) and 26 reset and scan registers late; at TT 442 were over (run
+rel-7ee72f0, ``make port-groups``). The registers are sorted into port
+groups by the ports whose paths they lie on (writeback, request, tile
+output, credit, reset and scan; ``flow/scripts/port_groups.tcl``), and each
+group's registers on one clock branch form a unit, since a branch moves
+whole when its gate takes another tap.
+
+Each unit has a window at each corner: the limit less 5 ps, less the drift
+that its earliest and latest register showed from the stage to sign-off
+(``flow/port_drift.txt``, ``make port-drift``). The tree stage's own final
+report tracks sign-off within 10.4 ps for every unit (9.0 ps for units of
+more than three registers), and the global route's parasitics within
+16.2 ps (10.0 ps), where a session of its own on the tree stage's database
+with placement estimates was 17 to 24 ps off for the late groups.
+Offsets are taken without the 5% derates, as sign-off times the clock.
+
+The lead setting is a floor, not a set point: the tree builder's nearest
+tap due early enough was the root net, so a lead of 40 ps put the
+writeback group 71 ps ahead right after the move, before any later edit
+(release 1.2.1's tree rerun as trial t0). That refutes the guess that
+loading the root net after the group checks moved it; the move itself
+overshot. After the last clock edit the tree stage therefore times the
+writeback group on the six taps whose predicted shift comes nearest its
+aim, 2 ps inside its lower edge (which hold sets), and keeps the best
+inside the window; then moves the ungated registers up their delay chain
+while they stand over their windows; then gives each gate whose units fall
+outside the tap that centres them, up to three rounds, since each move
+moves the mean. After the last edit it checks every unit at SS and FF and
+stops with an error where one stands outside. The global-route stage
+checks every unit again at SS, TT and FF, each corner in a session of its
+own (TT is not loaded into the tree session, where it would move every
+port budget that hold repair uses), and stops the same way; ``make
+port-window-fault`` shows it stopping on an unmeetable table.
+
+No ``[[timing.offset]]`` is listed for the writeback group: releases 1.0 to
+1.2 met the limit without one, and the block's Liberty arcs on ``wb_data``
+are what the quadrant budgets against.
+
+Hold cells for the writeback inputs (from release 1.2.2). With the group
+inside its window its ports need hold delay again: trial t6 took 2,431
+``BUFx2``, about 2.4 an endpoint. The kit's hold cells, barred with every
+``*xp*`` cell, are freed for that class's repair alone, at the tree stage
+and at global route, and repair then takes one ``HB4xp67`` (about 40 ps at
+FF, 0.102 um^2) an endpoint. Freeing only ``HB1xp67`` and ``HB2xp67``
+(about 22 ps) took 401 more hold buffers and 0.5 um^2 more (trials t2 and
+t3). The repair therefore runs in tiers from ``HB4xp67`` down to
+``HB1xp67``, each tier freeing its one cell for the endpoints still short
+of the margin less that tier's reach (30, 22, 15 and 0 ps), so that each
+endpoint takes the smallest cell that covers its need: 18.8 um^2 of hold
+buffers less than ``HB4xp67`` alone (trial t5). Lowering the writeback
+margins to 3 ps at the tree stage and 4 ps at global route left
+``wb_data[947]`` at -0.9 ps at global route with no hold cell in front of
+it (trial t4), so they stay at 6 and 8 ps.
+
 The early select clock stays. The select registers of all eight lane groups
 are merged by synthesis into eight flops, because every select bit is a
 function of the registered mode alone. A trial (t2) gave each lane group a

@@ -5,7 +5,9 @@
 # goes into a copy of the kit and the RTL patch into a copy of rtl/, and the
 # RTL patch is judged by the four-state run on RTL alone. The outline fault
 # moves the placed database's die and core, for the floorplan check, which
-# also reads the placement report (not built by make signoff).
+# also reads the placement report (not built by make signoff). The port
+# window check of the global-route stage runs on that stage's database with
+# an unmeetable drift table (make port-window-fault).
 
 FAULT_DIR := build/faults
 # fault:check pairs
@@ -67,4 +69,11 @@ own-faults: $(OWN_SPEF) $(OWN_DIR)/reports/3_report.rpt
 	*) echo "fault outline_moved: the floorplan check stopped (see $$dir/check.log)"; status=1 ;; \
 	esac; \
 	$(MAKE) --no-print-directory own-view-faults || status=1; \
+	if $(MAKE) --no-print-directory port-window-fault > $(FAULT_DIR)/port_window.log 2>&1; then \
+		echo "fault port_drift_unmeetable: the port window check stopped as it should:"; \
+		grep 'FLW-0308' $(FAULT_DIR)/port_window.log | head -1 | cut -c1-160 | sed 's/^/    /'; \
+	else \
+		echo "fault port_drift_unmeetable: the port window check passed or could not run (see $(FAULT_DIR)/port_window.log)"; \
+		status=1; \
+	fi; \
 	exit $$status

@@ -24,18 +24,40 @@ $(PNR_DIR)/4_stitch.odb: $(PNR_DIR)/4_stitch.stamp | $(PNR_DIR)/3_place.odb
 $(PNR_REPORTS)/scan_chains.rpt: $(PNR_DIR)/4_stitch.odb
 
 # CLOCK TREE
+PORT_WINDOW_FILES := $(PNR_SCRIPTS)/port_groups.tcl $(PNR_SCRIPTS)/port_windows.tcl flow/port_drift.txt
+
 $(PNR_DIR)/4_cts.stamp: $(PNR_DIR)/4_stitch.stamp pnr-force
-	$(call pnr_stamp,$< $(ROUTE_COMMON) $(PNR_SCRIPTS)/cts.tcl)
+	$(call pnr_stamp,$< $(ROUTE_COMMON) $(PNR_SCRIPTS)/cts.tcl $(PORT_WINDOW_FILES))
 
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/4_cts.stamp | $(PNR_DIR)/4_stitch.odb
 	$(call pnr_run,$(PNR_DIR)/4_stitch.odb,cts.tcl)
 
 # ROUTING
+# After global routing, each port unit is held to its window at SS, TT and FF,
+# each corner in a session of its own, on the global route's parasitics; the
+# stage fails where one falls outside.
+define port_window_check
+	@status=0; \
+	for corner in slow:SS typical:TT fast:FF; do \
+		PNR_CORNERS=$${corner%:*} PNR_INPUT=$(1) PORT_PARASITICS=global PORT_CHECK=$(2) \
+			PORT_DRIFT=flow/port_drift.txt PORT_OUTPUT=$(PNR_REPORTS)/$(basename $(notdir $(1)))_ports_$${corner#*:}.tsv \
+			openroad -no_init -threads 2 -exit $(PNR_SCRIPTS)/port_windows.tcl \
+			> $(PNR_LOGS)/$(basename $(notdir $(1)))_windows_$${corner#*:}.log 2>&1 & \
+	done; \
+	for job in 1 2 3; do wait -n || status=1; done; \
+	for corner in SS TT FF; do \
+		grep -h '^port window:.*OUTSIDE\|^port windows: every' $(PNR_LOGS)/$(basename $(notdir $(1)))_windows_$$corner.log \
+			|| { tail -5 $(PNR_LOGS)/$(basename $(notdir $(1)))_windows_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+endef
+
 $(PNR_DIR)/5_groute.stamp: $(PNR_DIR)/4_cts.stamp pnr-force
-	$(call pnr_stamp,$< $(ROUTE_COMMON) $(PNR_SCRIPTS)/route.tcl)
+	$(call pnr_stamp,$< $(ROUTE_COMMON) $(PNR_SCRIPTS)/route.tcl $(PORT_WINDOW_FILES))
 
 $(PNR_DIR)/5_groute.odb: $(PNR_DIR)/5_groute.stamp | $(PNR_DIR)/4_cts.odb
 	$(call pnr_run,$(PNR_DIR)/4_cts.odb,route.tcl,global)
+	$(call port_window_check,$@,global)
 
 $(PNR_DIR)/5_route.stamp: $(PNR_DIR)/5_groute.stamp pnr-force
 	$(call pnr_stamp,$< $(ROUTE_COMMON) $(PNR_SCRIPTS)/route.tcl)

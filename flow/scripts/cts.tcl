@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load_corners.tcl]
+source [file join [file dirname [info script]] port_groups.tcl]
 
 set reports $::env(PNR_REPORTS)
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -95,9 +96,13 @@ proc ungated_offset {} {
   return [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated] - [tcl::mathop::+ {*}$all] / [llength $all]}]
 }
 
-set ungated_root [$block findInst clkbuf_regs_0_clk]
-set bypassed 0
-while {$ungated_root ne "NULL" && [set offset [ungated_offset]] > $ungated_tolerance} {
+# Takes the delay buffer that feeds the ungated root out of the chain and
+# returns its name, or "" where the root's input is no single-load delay buffer.
+proc bypass_ungated_delay {} {
+  set ungated_root [$::block findInst clkbuf_regs_0_clk]
+  if {$ungated_root eq "NULL"} {
+    return ""
+  }
   set input [$ungated_root findITerm A]
   set driver {}
   foreach term [[$input getNet] getITerms] {
@@ -106,7 +111,7 @@ while {$ungated_root ne "NULL" && [set offset [ungated_offset]] > $ungated_toler
     }
   }
   if {$driver eq "" || ![string match delaybuf_* [$driver getName]] || [[$input getNet] getITermCount] != 2} {
-    break
+    return ""
   }
   set name [$driver getName]
   set upstream [[$driver findITerm A] getNet]
@@ -116,6 +121,15 @@ while {$ungated_root ne "NULL" && [set offset [ungated_offset]] > $ungated_toler
   odb::dbInst_destroy $driver
   odb::dbNet_destroy $old_net
   estimate_parasitics -placement
+  return $name
+}
+
+set bypassed 0
+while {[set offset [ungated_offset]] > $ungated_tolerance} {
+  set name [bypass_ungated_delay]
+  if {$name eq ""} {
+    break
+  }
   incr bypassed
   puts [format "ungated padding: %.1f ps after the mean, %s bypassed" $offset $name]
 }
@@ -246,7 +260,12 @@ proc closest_tap {x y latest allowance reach} {
 # hold to the 5% derates alone. Release 1.2's move overshot, and its 1,032
 # writeback registers ended 37 ps ahead. At 15 ps ahead their ports took
 # 2,668 hold buffers (trial t2) and at 32 ps 2,431, while a lead of 40 ps
-# moved the gate to the root net and left them 530 (trials t6 and t7).
+# moved the gate to the root net and left them 530 (trials t6 and t7), and
+# 72.5 ps of port skew at sign-off: timed right after that move, the group
+# stood 71 ps ahead where 40 was asked (release 1.2.1's tree, rerun as trial
+# t0), since the nearest tap due early enough was the root net. This lead is
+# therefore only a first placement: the PORT WINDOWS step below chooses the
+# writeback gate's tap by timing the group after each move.
 proc port_fed {sinks} {
   foreach pin [lrange $sinks 0 7] {
     set data [[[sta::sta_to_db_pin $pin] getInst] findITerm D]
@@ -304,6 +323,9 @@ proc move_late_gates {} {
 }
 move_late_gates
 estimate_parasitics -placement
+set port_members [port_group_members]
+set port_units_now [port_units $port_members]
+print_port_units first_gate_pass $port_units_now max
 
 # EARLY LAUNCH GROUPS
 # A gate group whose registers launch paths with less setup slack than the
@@ -431,6 +453,7 @@ collect_taps
 move_late_gates
 detailed_placement
 estimate_parasitics -placement
+print_port_units second_gate_pass $port_units_now max
 
 # HANG THE MACROS
 # Each RAM gets a buffer at its clock pin, fed from the tree net within
@@ -561,6 +584,8 @@ foreach entry $macro_clocks {
     $arrival [expr {$median - $arrival}]]
 }
 
+print_port_units balanced $port_units_now max
+
 # CLOCK LEAF SLEW
 # A leaf whose far sinks see more than the target slew at SS, with placement
 # estimates, gets a copy of its driver for the far half of its sinks. The copy
@@ -632,6 +657,202 @@ set clock_slew_target 45.0  ;# ps at SS, placement estimate
 split_slow_leaves $clock_slew_target
 detailed_placement
 estimate_parasitics -placement
+
+# PORT WINDOWS
+# Sign-off holds each register on a port path within 46.9 ps of the clk mean
+# at SS, TT and FF, on both sides. Each port unit (a port group's registers
+# on one clock branch) has a window at each corner: the limit less 5 ps, less
+# the drift that its earliest and latest register showed from this stage's
+# final report to sign-off (flow/port_drift.txt, with its run). After the
+# last clock edit above, the writeback gate takes the tap that puts its
+# registers earliest in their window, since their lower edge comes from hold
+# on wb_data; then the ungated registers come up the delay chain while they
+# stand over their windows; then any other gate whose port units fall
+# outside takes the tap that centres them. Each tap is judged by timing the
+# branch after the move, as the mean moves with it. A lead setting alone is
+# a floor, not a set point: 40 ps took the root net and 72.5 ps at sign-off.
+set port_drift [read_port_drift [file join [file dirname [info script]] .. port_drift.txt] tree]
+set port_views {SS SS FF FF}          ;# corner, view in this session
+set port_tap_trials 6                 ;# taps timed for each gate
+set port_tap_reach 120.0              ;# um, farthest tap a gate may take; the RAMs' own nets are left out
+set writeback_guard 2.0               ;# ps inside the writeback window's lower edge
+
+# The port units on a branch, and their offsets at each corner:
+# {corner unit earliest latest low high}
+proc branch_units {branch} {
+  set units {}
+  dict for {unit names} $::port_units_now {
+    if {[lindex [split $unit /] 1] eq $branch} {
+      dict set units $unit $names
+    }
+  }
+  return $units
+}
+
+proc branch_status {units} {
+  set rows {}
+  foreach {corner view} $::port_views {
+    dict for {unit entry} [unit_nominal_offsets $units $view] {
+      lassign $entry count earliest latest
+      lassign [unit_window $::port_drift $unit $corner] low high
+      lappend rows [list $corner $unit $earliest $latest $low $high]
+    }
+  }
+  return $rows
+}
+
+proc rows_inside {rows} {
+  foreach row $rows {
+    lassign $row corner unit earliest latest low high
+    if {$earliest < $low || $latest > $high} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# How far a branch's units stand from the aim: the writeback branch aims at
+# its lower edge plus the guard, other branches at their windows' centres.
+# Rows outside count ten times.
+proc branch_score {rows writeback} {
+  set score 0.0
+  foreach row $rows {
+    lassign $row corner unit earliest latest low high
+    if {$writeback} {
+      set miss [expr {abs($earliest - $low - $::writeback_guard)}]
+    } else {
+      set miss [expr {abs(($earliest + $latest) / 2.0 - ($low + $high) / 2.0)}]
+    }
+    if {$earliest < $low || $latest > $high} {
+      set miss [expr {$miss * 10.0 + 100.0}]
+    }
+    set score [expr {$score + $miss}]
+  }
+  return $score
+}
+
+# Moves a gate's clock pin to the tap whose timed result scores best, among
+# the port_tap_trials taps whose predicted shift comes closest to the aim.
+proc place_port_gate {gate} {
+  global block taps wire_delay_per_um dbu port_tap_trials
+  set inst ""
+  foreach candidate [$block getInsts] {
+    if {[string map {\\ {}} [$candidate getName]] eq $gate} {
+      set inst $candidate
+    }
+  }
+  if {$inst eq ""} {
+    utl::error FLW 309 "No clock gate $gate."
+  }
+  set clock_pin [$inst findITerm CLK]
+  set writeback [string match u_write_path.* $gate]
+  set units [branch_units $gate]
+  set rows [branch_status $units]
+  set best [list [branch_score $rows $writeback] [$clock_pin getNet] $rows]
+  # Shift wanted at SS, from the first row of the slow corner
+  set wanted {}
+  foreach row $rows {
+    lassign $row corner unit earliest latest low high
+    if {$corner ne "SS"} continue
+    if {$writeback} {
+      lappend wanted [expr {($low + $::writeback_guard - $earliest) * 1.05}]
+    } else {
+      lappend wanted [expr {(($low + $high) / 2.0 - ($earliest + $latest) / 2.0) * 1.05}]
+    }
+  }
+  set wanted [expr {[tcl::mathop::+ {*}$wanted] / [llength $wanted]}]
+  set now [rise_arrival [get_pins [$clock_pin getName]]]
+  lassign [$clock_pin getAvgXY] - x y
+  set candidates {}
+  foreach tap $taps {
+    lassign $tap net arrival tap_x tap_y
+    if {$net eq [$clock_pin getNet] || [string match clkbuf_macro_* [$net getName]]} continue
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    if {$distance > $::port_tap_reach} continue
+    set shift [expr {$arrival + $distance * $wire_delay_per_um - $now}]
+    lappend candidates [list $net [expr {abs($shift - $wanted)}] $distance]
+  }
+  set original [$clock_pin getNet]
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$port_tap_trials - 1}]] {
+    lassign $candidate net - distance
+    $clock_pin disconnect
+    $clock_pin connect $net
+    estimate_parasitics -placement
+    set rows [branch_status $units]
+    set score [branch_score $rows $writeback]
+    puts [format "port windows: %s on %s %.0f um away scores %.1f, %s" $gate [$net getName] $distance $score \
+      [expr {[rows_inside $rows] ? "inside" : "outside"}]]
+    if {$score < [lindex $best 0]} {
+      set best [list $score $net $rows]
+    }
+  }
+  $clock_pin disconnect
+  $clock_pin connect [lindex $best 1]
+  estimate_parasitics -placement
+  puts [format "port windows: %s stays on %s (%s was %s)" $gate [[lindex $best 1] getName] \
+    [expr {[lindex $best 1] eq $original ? "unmoved" : "moved"}] [$original getName]]
+}
+
+proc outside_units {} {
+  set outside {}
+  foreach {corner view} $::port_views {
+    dict for {unit entry} [unit_nominal_offsets $::port_units_now $view] {
+      lassign $entry count earliest latest
+      lassign [unit_window $::port_drift $unit $corner] low high
+      if {$earliest < $low || $latest > $high} {
+        lappend outside [list $corner $unit $earliest $latest $low $high]
+      }
+    }
+  }
+  return $outside
+}
+
+collect_taps
+place_port_gate u_write_path.u_input_gate.u_icg
+# Moving a gate moves the mean, so the ungated registers and the gates are
+# taken again, up to port_rounds times, until no unit stands outside.
+set port_rounds 3
+for {set round 0} {$round < $port_rounds} {incr round} {
+  while 1 {
+    set late 0
+    foreach row [outside_units] {
+      lassign $row corner unit earliest latest low high
+      if {[lindex [split $unit /] 1] eq "ungated" && $latest > $high} {
+        set late 1
+      }
+    }
+    if {!$late} {
+      break
+    }
+    set name [bypass_ungated_delay]
+    if {$name eq ""} {
+      break
+    }
+    puts "port windows: ungated registers over their window, $name bypassed"
+  }
+  # The chains' end flops are stitched again below and settled into their
+  # own window there, so a gate is not moved for them.
+  set gates {}
+  foreach row [outside_units] {
+    lassign [split [lindex $row 1] /] group branch
+    if {$group ne "reset_scan" && $branch ni {ungated spare}} {
+      lappend gates $branch
+    }
+  }
+  if {![llength $gates]} {
+    break
+  }
+  collect_taps
+  foreach gate [lsort -unique $gates] {
+    place_port_gate $gate
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+foreach {corner view} $port_views {
+  check_port_windows placed $port_units_now $port_drift $corner $view
+}
 
 # SCAN CHAINS BY LEAF
 # The chains were stitched in placement order before the tree, so a hop often
@@ -912,13 +1133,28 @@ set writeback_ends [lmap path [find_timing_paths -path_delay min -from [get_port
 set_false_path -hold -to $writeback_ends
 repair_timing -hold -hold_margin $hold_margin -verbose
 unset_path_exceptions -hold -to $writeback_ends
-repair_timing -hold -hold_margin $writeback_hold_margin -verbose
+repair_writeback_hold $writeback_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 # REPORTS
+# Every port unit is checked again after the last edit; the stage stops where
+# one stands outside its window. The chains' end flops changed above, so the
+# units are taken afresh.
+set port_members [port_group_members]
+set port_units_now [port_units $port_members]
+foreach side {max min} {
+  print_port_units final $port_units_now $side
+}
+set port_outside {}
+foreach {corner view} $port_views {
+  lappend port_outside {*}[check_port_windows final $port_units_now $port_drift $corner $view]
+}
+if {[llength $port_outside]} {
+  utl::error FLW 307 "[llength $port_outside] port units outside their windows, first [lindex $port_outside 0]"
+}
 set summary [open $reports/4_cts.rpt w]
 foreach clock {clk axi_clk} {
   set pins [lmap pin [all_registers -clock $clock -clock_pins] {

@@ -8,7 +8,8 @@ set kit $::env(PNR_KIT)
 # view, which both corners read, with the SDC's derate on it. PNR_CORNERS may
 # name one corner, for a session that times ports as sign-off does: with two
 # corners loaded, the SDC's reference register for the port budgets is the
-# one nearest the mean at both, not the one nearest at each.
+# one nearest the mean at both, not the one nearest at each. The typical
+# corner (TT) is loaded only alone, for reports.
 set corner_names [expr {[info exists ::env(PNR_CORNERS)] ? $::env(PNR_CORNERS) : {slow fast}}]
 source $kit/liberty_suppressions.tcl
 define_corners {*}$corner_names
@@ -17,7 +18,7 @@ foreach vt $vt_flavours {
   read_lef $kit/lef/asap7sc7p5t_28_[string map {VT ""} $vt]_1x_220121a.lef
 }
 read_lef $kit/lef/$macro_master.lef
-foreach {corner process} {slow SS fast FF} {
+foreach {corner process} {slow SS fast FF typical TT} {
   if {$corner ni $corner_names} {
     continue
   }
@@ -66,4 +67,18 @@ proc report_corners {file} {
   puts $summary [format "setup_tns_ps %.1f" [sta::total_negative_slack -max]]
   puts $summary [format "hold_tns_ps %.1f" [sta::total_negative_slack -min]]
   close $summary
+}
+
+# Hold repair of the endpoints held from wb_data, tier by tier from the
+# largest hold cell down: a tier takes the endpoints still short of the
+# margin less its reach, so that an endpoint needing more than the next
+# smaller cell gives gets this one. Only the tier's cell is freed; the last
+# tier brings every endpoint to the margin. Other endpoints must be masked
+# by the caller. Extra arguments go to repair_timing.
+proc repair_writeback_hold {margin args} {
+  foreach {cell reach area} $::hold_delay_tiers {
+    unset_dont_use $cell
+    repair_timing -hold -hold_margin [expr {$margin - $reach}] {*}$args
+    set_dont_use $cell
+  }
 }

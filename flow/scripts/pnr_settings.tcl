@@ -3,6 +3,21 @@
 set design_name operand_gather
 set vt_flavours {LVT RVT SLVT}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# The kit's hold cells fall under *xp*. They are freed only for the hold
+# repair of the endpoints held from wb_data, which took chains of two or
+# three BUFx2 (2,431 on those endpoints in trial t6). With all four freed,
+# repair takes HB4xp67 (about 40 ps at FF, 0.102 um2) for every endpoint;
+# with HB1xp67 and HB2xp67 alone, HB2xp67 (about 22 ps), 401 more hold
+# buffers and 0.5 um2 more of their area at global route (trials t2 and t3
+# of release 1.2.2). So each endpoint gets the smallest one that covers its
+# need, 18.8 um2 less than HB4xp67 alone (trial t5): cell, delay at FF taken
+# as its reach (ps, with a light load), area (um2).
+set hold_delay_tiers {
+  HB4xp67_ASAP7* 30.0 0.102
+  HB3xp67_ASAP7* 22.0 0.087
+  HB2xp67_ASAP7* 15.0 0.073
+  HB1xp67_ASAP7*  0.0 0.058
+}
 set macro_master fakeram_256x64
 
 # FLOORPLAN

@@ -130,7 +130,7 @@ switch $::env(PNR_STEP) {
       unset_path_exceptions -hold -to $scan_pins
       repair_timing -hold -hold_margin $::route_hold_margin_leaf -setup_margin $route_setup_margin
       unset_path_exceptions -hold -to $writeback_pins
-      repair_timing -hold -hold_margin $::route_hold_margin_writeback -setup_margin $route_setup_margin
+      repair_writeback_hold $::route_hold_margin_writeback -setup_margin $route_setup_margin
       set_case_analysis 0 [get_ports scan_en]
     }
 
