@@ -99,10 +99,23 @@ for name in touched:
 
 
 # ROUTE
-try:
-    route_touched(block, touched, tcl, report, reports, stage)
-except RouteError as error:
-    fail(str(error))
+# A held wire can lie over a spare's pin, which the router reports as a short
+# with it (release 1.3.1: two M2 shorts by island i19, with an axi_clk leaf
+# and axi_awaddr[6]). The signal nets of each violation are then routed again
+# with the touched ones, at most twice, as the ECO stage does; they stay
+# metal-only changes, and the report lists them among the rerouted nets.
+for attempt in range(3):
+    try:
+        route_touched(block, touched, tcl, report, reports, stage)
+        break
+    except RouteError as error:
+        extra = [name for name in getattr(error, "nets", []) if name not in touched
+                 and block.findNet(name) is not None and not block.findNet(name).isSpecial()
+                 and block.findNet(name).getSigType() not in ("POWER", "GROUND")]
+        if attempt == 2 or not extra:
+            fail(str(error))
+        report(f"{error}; routing again with {' '.join(sorted(set(extra)))}")
+        touched += sorted(set(extra))
 
 # OUTPUTS
 tcl(f"write_db {output}.odb")
