@@ -116,6 +116,6 @@ endif
 # global-route database, whose cell and net names the later stages keep.
 .PHONY: credit-stall-pick
 credit-stall-pick:
-	PNR_INPUT=$(PNR_DIR)/5_groute.odb ECO_SPEF= ECO_OUTPUT=eco/credit_stall.tcl \
+	PNR_INPUT=$(PNR_DIR)/5_groute.odb ECO_SPEF= ECO_OUTPUT=eco/credit_stall.tcl CREDIT_STALL_AVOID=eco/credit_stall_avoid.txt \
 		ECO_REPORT=$(PNR_REPORTS)/credit_stall_pick.rpt \
 		openroad -no_init -threads $(PNR_THREADS) -exit scripts/eco_credit_stall_pick.tcl

@@ -181,9 +181,29 @@ set roles {
 set used {}
 set picks {}
 
+# Spares whose pins lie under a routed wire of another net on the final
+# layout cannot be reached by a metal-only route, which holds that wire; the
+# global-route database does not show them, so they are listed with their
+# reason in the file that CREDIT_STALL_AVOID names ("spare_name reason").
+set avoided {}
+if {[info exists ::env(CREDIT_STALL_AVOID)] && $::env(CREDIT_STALL_AVOID) ne ""} {
+  set source [open $::env(CREDIT_STALL_AVOID)]
+  foreach line [split [read $source] "\n"] {
+    if {[string trim $line] eq "" || [string match #* $line]} {
+      continue
+    }
+    set name [lindex $line 0]
+    if {[$block findInst $name] eq "NULL"} {
+      utl::error FLW 605 "Avoided spare $name is not in the design."
+    }
+    dict set avoided $name 1
+  }
+  close $source
+}
+
 # An unused spare has its output open, or a flop its D on a tie cell
 proc spare_free {inst} {
-  if {[dict exists $::used [$inst getName]]} {
+  if {[dict exists $::used [$inst getName]] || [dict exists $::avoided [$inst getName]]} {
     return 0
   }
   if {[is_flop $inst]} {

@@ -100,10 +100,13 @@ for name in touched:
 
 # ROUTE
 # A held wire can lie over a spare's pin, which the router reports as a short
-# with it (release 1.3.1: two M2 shorts by island i19, with an axi_clk leaf
-# and axi_awaddr[6]). The signal nets of each violation are then routed again
+# with it. The inner signal nets of each violation are then routed again
 # with the touched ones, at most twice, as the ECO stage does; they stay
 # metal-only changes, and the report lists them among the rerouted nets.
+# Port nets and clock nets are not routed again: for the two M2 shorts of
+# release 1.3.1's first change file by island i19, with an axi_clk leaf and
+# axi_awaddr[6], the router stopped with DRT-0218 (guide not connected), so
+# the change file avoids those spares instead (eco/credit_stall_avoid.txt).
 for attempt in range(3):
     try:
         route_touched(block, touched, tcl, report, reports, stage)
@@ -111,7 +114,7 @@ for attempt in range(3):
     except RouteError as error:
         extra = [name for name in getattr(error, "nets", []) if name not in touched
                  and block.findNet(name) is not None and not block.findNet(name).isSpecial()
-                 and block.findNet(name).getSigType() not in ("POWER", "GROUND")]
+                 and block.findNet(name).getSigType() == "SIGNAL" and not block.findNet(name).getBTerms()]
         if attempt == 2 or not extra:
             fail(str(error))
         report(f"{error}; routing again with {' '.join(sorted(set(extra)))}")
