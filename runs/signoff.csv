@@ -4,18 +4,18 @@ operand_gather,bench_power_end_ns,2664
 operand_gather,bench_power_start_ns,264
 operand_gather,bench_row_beats_per_kcycle,1000
 operand_gather,bench_transposed_beats_per_kcycle,1000
-operand_gather,cell_area_um2,6365.88
+operand_gather,cell_area_um2,6381.7
 operand_gather,core_area_um2,31642.9
 operand_gather,die_area_um2,33230.1
 operand_gather,excepted_endpoints,0
 operand_gather,exceptions,2
-operand_gather,hold_slack_ns,0.007892
+operand_gather,hold_slack_ns,0.004909
 operand_gather,period_ns,0.938
-operand_gather,power_mw,118.728
-operand_gather,setup_slack_ns,0.010772
+operand_gather,power_mw,118.655
+operand_gather,setup_slack_ns,0.009721
 operand_gather,synth_cells,40723
 operand_gather,timed_endpoints,31366
-operand_gather,wire_length_um,550775
+operand_gather,wire_length_um,551975
 operand_gather_credit_stall,bench_latency_cycles,7
 operand_gather_credit_stall,bench_power_end_ns,2664
 operand_gather_credit_stall,bench_power_start_ns,264
@@ -38,15 +38,15 @@ operand_gather_eco_trial,bench_power_end_ns,2664
 operand_gather_eco_trial,bench_power_start_ns,264
 operand_gather_eco_trial,bench_row_beats_per_kcycle,1000
 operand_gather_eco_trial,bench_transposed_beats_per_kcycle,1000
-operand_gather_eco_trial,cell_area_um2,6365.88
+operand_gather_eco_trial,cell_area_um2,6381.7
 operand_gather_eco_trial,core_area_um2,31642.9
 operand_gather_eco_trial,die_area_um2,33230.1
 operand_gather_eco_trial,excepted_endpoints,0
 operand_gather_eco_trial,exceptions,2
-operand_gather_eco_trial,hold_slack_ns,0.007891
+operand_gather_eco_trial,hold_slack_ns,0.005121
 operand_gather_eco_trial,period_ns,0.938
-operand_gather_eco_trial,power_mw,118.732
-operand_gather_eco_trial,setup_slack_ns,0.010811
+operand_gather_eco_trial,power_mw,118.66
+operand_gather_eco_trial,setup_slack_ns,0.009798
 operand_gather_eco_trial,synth_cells,40723
 operand_gather_eco_trial,timed_endpoints,31370
-operand_gather_eco_trial,wire_length_um,550873
+operand_gather_eco_trial,wire_length_um,552073
