@@ -71,7 +71,7 @@ own-faults: $(OWN_SPEF) $(OWN_DIR)/reports/3_report.rpt
 	$(MAKE) --no-print-directory own-view-faults || status=1; \
 	if $(MAKE) --no-print-directory port-window-fault > $(FAULT_DIR)/port_window.log 2>&1; then \
 		echo "fault port_drift_unmeetable: the port window check stopped as it should:"; \
-		grep 'FLW-0308' $(FAULT_DIR)/port_window.log | head -1 | cut -c1-160 | sed 's/^/    /'; \
+		grep '^\[ERROR FLW-0308' $(FAULT_DIR)/port_window.log | head -1 | cut -c1-160 | sed 's/^/    /'; \
 	else \
 		echo "fault port_drift_unmeetable: the port window check passed or could not run (see $(FAULT_DIR)/port_window.log)"; \
 		status=1; \

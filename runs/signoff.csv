@@ -21,18 +21,18 @@ operand_gather_credit_stall,bench_power_end_ns,2664
 operand_gather_credit_stall,bench_power_start_ns,264
 operand_gather_credit_stall,bench_row_beats_per_kcycle,1000
 operand_gather_credit_stall,bench_transposed_beats_per_kcycle,1000
-operand_gather_credit_stall,cell_area_um2,6365.88
+operand_gather_credit_stall,cell_area_um2,6381.7
 operand_gather_credit_stall,core_area_um2,31642.9
 operand_gather_credit_stall,die_area_um2,33230.1
 operand_gather_credit_stall,excepted_endpoints,0
 operand_gather_credit_stall,exceptions,2
-operand_gather_credit_stall,hold_slack_ns,0.007901
+operand_gather_credit_stall,hold_slack_ns,0.00491
 operand_gather_credit_stall,period_ns,0.938
-operand_gather_credit_stall,power_mw,118.729
-operand_gather_credit_stall,setup_slack_ns,0.010741
+operand_gather_credit_stall,power_mw,118.656
+operand_gather_credit_stall,setup_slack_ns,0.00971
 operand_gather_credit_stall,synth_cells,40651
 operand_gather_credit_stall,timed_endpoints,31374
-operand_gather_credit_stall,wire_length_um,551065
+operand_gather_credit_stall,wire_length_um,552303
 operand_gather_eco_trial,bench_latency_cycles,7
 operand_gather_eco_trial,bench_power_end_ns,2664
 operand_gather_eco_trial,bench_power_start_ns,264
