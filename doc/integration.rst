@@ -3,94 +3,34 @@ Integration notes
 
 These notes are for the SM quadrant that instantiates ``operand_gather``.
 The port behaviour is in the interface note and is not repeated here.
-Release 1.2.1 (commit ``7ee72f0``, run rel-7ee72f0) is the current layout,
-with spare flops on both clocks, and release 1.3 changes its metal only
-("Release 1.3"). Neither is signed off: release 1.2.1 misses the port skew
-limit on the writeback input group (72.5 ps at SS against 46.9 ps), and
-release 1.3 keeps that miss. Release 1.1 (commit ``9f51fc0``, run
+Release 1.2.2 (commit ``454eb28``, run rel-454eb28) is the current layout,
+and release 1.3.1 changes its metal only ("Release 1.3.1"). Neither is
+signed off: release 1.2.2 misses its setup goal by 0.3 ps (+9.7 ps against
++10 ps) and its hold goal at FF by 1.1 ps (+4.9 ps against the +6 ps kept
+for flat timing at the quadrant), and the own read-back of its views puts
+the Liberty views' latest ``clk`` insertion at FF 8.4 ps over the layout's.
+Its port skew, release 1.2.1's miss, passes: 43.9, 32.9 and 25.6 ps at SS,
+TT and FF against 46.9 ps. Release 1.1 (commit ``9f51fc0``, run
 rel-9f51fc0) is the signed-off release, and its notes are in that commit.
-Figures come from run rel-960e34c (release 1.2) where no run is named, and
-release 1.2.1's own figures name rel-7ee72f0. No quadrant-level place and
-route has been run, so none of these figures has been seen from the
-quadrant's side except in the stand-in described under "Views read back".
+Figures come from run rel-454eb28 where no run is named. No quadrant-level
+place and route has been run, so none of these figures has been seen from
+the quadrant's side except in the stand-in described under "Views read
+back".
 
-Release 1.2.1 at a glance (run rel-7ee72f0): 49,937 placed cells with
-1,086 spares and 11 delay cells, 6,365.9 um^2, setup +10.8 ps, hold +14.5,
-+14.2 and +7.9 ps at SS, TT and FF, ``clk`` skew 175.0 ps, port skew
-72.5 ps at SS and 51.0 ps at TT, 118.7 mW sustained, idle 6.3% of full
+Release 1.2.2 at a glance (run rel-454eb28): 50,181 placed cells with
+1,086 spares and 6 delay cells, 6,381.7 um^2, setup +9.7 ps, hold +13.9,
++12.1 and +4.9 ps at SS, TT and FF, ``clk`` skew 157.6 ps, port skew
+43.9 ps at SS and 32.9 ps at TT, 118.7 mW sustained, idle 6.4% of full
 load, IR drop 1.13%.
 
-Clocks and resets
------------------
-
-- ``clk`` is 1,066 MHz. ``axi_clk`` must be ``clk`` divided by two from the
-  same PLL output, with rising edges aligned at the block's pins. The block
-  times every path between the two as an ordinary synchronous path of one
-  938 ps cycle and has no synchronizer, so a skew between the two pins eats
-  into those paths directly.
-- Both resets are synchronous to their own clock, active low, registered
-  once inside the block, and at least two cycles of that clock long. They
-  can be asserted and released independently.
-- The tensor core must drop the beats it has buffered when ``rst_n`` is
-  asserted, because the block's credit count returns to 16 with it.
-
-The clock tree's insertion delay and skew at the registers, with the ECO
-stage's SPEF and no OCV derate (own check ``clock-report``):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Clock
-     - Corner
-     - Sinks
-     - Mean insertion
-     - Earliest to latest sink
-     - Skew
-   * - ``clk``
-     - SS
-     - 6,655
-     - 349.7 ps
-     - 162.4 to 400.9 ps
-     - 238.5 ps
-   * - ``clk``
-     - TT
-     - 6,655
-     - 254.9 ps
-     - 113.9 to 292.7 ps
-     - 178.8 ps
-   * - ``clk``
-     - FF
-     - 6,655
-     - 201.8 ps
-     - 86.9 to 232.2 ps
-     - 145.3 ps
-   * - ``axi_clk``
-     - SS
-     - 77
-     - 373.2 ps
-     - 351.0 to 399.2 ps
-     - 48.2 ps
-   * - ``axi_clk``
-     - TT
-     - 77
-     - 274.2 ps
-     - 258.9 to 291.8 ps
-     - 32.9 ps
-   * - ``axi_clk``
-     - FF
-     - 77
-     - 216.0 ps
-     - 204.6 to 229.0 ps
-     - 24.4 ps
-
-The ``clk`` skew includes the swizzle's select registers, which are clocked
-early on purpose. Their gate takes a tree net that arrives about 100 ps
-before the clock's mean (at the tree stage, a net due at 224.1 ps against the gate's 315.8 ps at SS), so that the select decode into the lane
-groups' multiplexers meets setup. Without that group the ``clk`` skew is
-set by the tree and the hold buffers. The 80 spare flops (``clkbuf_spare_flops``
-branch) arrived 30 to 50 ps after the mean at the tree stage, on placement
-estimates. The port budgets below count from the mean arrival, so neither
-group moves them.
+What changed at the ports from release 1.2.1: nothing in the port list,
+the pin positions or the constraints; the abstract's pins are those of
+release 1.2.1. The writeback input registers now stand 21 to 36 ps ahead
+of the ``clk`` mean at SS (release 1.2.1: up to 72.5 ps), and the tile
+output and request registers at most 43.9 ps after it (release 1.2.1:
+67.2 ps), so the hold and setup arcs of the Liberty views on ``wb_*``,
+``tile_*`` and ``req_*`` move by that much; the quadrant takes the new
+views.
 
 Port timing
 -----------

@@ -522,6 +522,15 @@ margins to 3 ps at the tree stage and 4 ps at global route left
 ``wb_data[947]`` at -0.9 ps at global route with no hold cell in front of
 it (trial t4), so they stay at 6 and 8 ps.
 
+Release 1.2.2 (run rel-454eb28) leaves 4,478 hold buffers, 1,105 of them
+hold cells, and 6 delay cells, and reads +13.9, +12.1 and +4.9 ps at SS, TT
+and FF with +9.7 ps of setup: both goals missed, by 1.1 and 0.3 ps. The ECO
+stage swaps only setup paths under 4 ps, and it judges hold on the finish
+stage's extraction with its delay cells estimated, never on its own
+extraction after routing them, where one macro input fell from +8.0 to
++4.9 ps (run record 17). Port skew reads 43.9, 32.9 and 25.6 ps at SS, TT
+and FF, with no port register over the limit.
+
 The early select clock stays. The select registers of all eight lane groups
 are merged by synthesis into eight flops, because every select bit is a
 function of the registered mode alone. A trial (t2) gave each lane group a

@@ -492,3 +492,43 @@ taps, fill excluded.
      - 55,254
      - 6,521
      - same (record: SIGNOFF OPEN on port skew; release: SIGNOFF FAIL on it, 29 checks passed; the patched bench fails on release 1.2.1's RTL and netlists)
+   * - trials t0 and t2 to t5 of release 1.2.2 (tree and global route from release 1.2.1's stitch database; t1 was stopped at the tree stage)
+     - global route
+     - +21.8 to +28.7
+     - 0
+     - -0.9 to +8.1
+     - 0
+     - 
+     - 49,816 to 50,340
+     - 6,374.5 to 6,398.8
+     - `Port windows and hold cells <17-release-122.rst>`_ (t5, the tiered hold cells, is the release: 4,478 hold buffers, 50,086 cells, 6,377.4 um^2)
+   * - rel-454eb28 (make signoff from a fresh clone of 454eb28, one uninterrupted run)
+     - GDS, ECO stage, sign-off, SIGNOFF FAIL (goals: setup +9.7 ps and hold +4.9 ps at FF; port skew passes at 43.9 ps)
+     - +9.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 55,498
+     - 6,536.7
+     - `Port windows and hold cells <17-release-122.rst>`_ (view read-back fails on the FF clock insertion, 8.4 ps against 8; release 1.3.1's metal-only stage stopped on two router shorts)
+   * - record-454eb28, record-trial-454eb28, release-454eb28, release-trial-454eb28, faults-454eb28 (on the rel-454eb28 build)
+     - same layout
+     - +9.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 55,498
+     - 6,536.7
+     - same (records: SIGNOFF OPEN on the pending goals; releases: SIGNOFF FAIL on the goals, 29 checks passed; 18 of 18 faults caught)
+   * - rel-454eb28, release 1.3.1 configuration (8_credit_stall, make credit-stall-release at d181c37 on the same build)
+     - metal-only change of function, 41 nets rerouted with 0 violations, SIGNOFF FAIL (goals)
+     - +9.7
+     - 0
+     - +4.9
+     - 0
+     - 0
+     - 55,498
+     - 6,536.7
+     - `STATUS.CREDIT_STALL on release 1.2.2 <18-credit-stall-131.rst>`_ (frozen passes; 13 metal masks, no base layer; record: SIGNOFF OPEN; release: SIGNOFF FAIL on the goals, 29 checks passed; the patched bench fails on the frozen RTL and release 1.2.2's netlists)

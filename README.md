@@ -9,7 +9,7 @@ a rotate at 128-bit granularity and a 16-bit element swizzle assemble the
 tiles, and tiles leave on a credit-based port. Writeback enters as whole
 registers, and configuration and counters sit behind AXI4-Lite.
 
-![placement of the release 1.2.1 layout](runs/img/15_units.png)
+![placement of the release 1.2.2 layout](runs/img/17_units.png)
 
 The macros (blue) stand in a south and a north row, each pair facing over
 a pin channel that holds its banks' address and data registers (green).
@@ -19,59 +19,149 @@ crossbar takes the east of the block: the rotate, swizzle and tile output
 registers (orange) around the swizzle's multiplexers, the grey mass in the
 east half of the band. The 67 islands of spare cells are magenta. Grey
 cells are logic and buffers, whose names synthesis flattens, so only
-registers are coloured by unit. Run rel-7ee72f0, drawn by
+registers are coloured by unit. Run rel-454eb28, drawn by
 `flow/scripts/layout_picture.py --units` from the ECO stage's DEF (`make
 signoff` writes it as `build/operand_gather/reports/7_eco_units.png`).
 
-**Release 1.2.1** is commit `7ee72f0`, and it is **not signed off**. Run
-rel-7ee72f0 is `make signoff` from a fresh clone beside the locked limits,
-with an empty build folder (see "Releases" for how it was run). Every
-sign-off check passed except `clocks`: port skew is 72.5 ps at SS against
-46.9 ps, on the writeback input group, which stands in `signoff/pending`.
-Every release goal is held, hold at FF among them (+7.9 ps), and all ten
-own checks pass. **Release 1.3**, the STATUS.CREDIT_STALL bit by metal
-only, is built by the same run on release 1.2.1's base layers (see
+**Release 1.2.2** is commit `454eb28`, and it is **not signed off**. Run
+rel-454eb28 is one uninterrupted `make signoff THREADS=8` from a fresh
+clone of `454eb28` beside the locked limits, with an empty build folder.
+Port skew, release 1.2.1's miss, now passes at every corner (43.9 ps at SS
+against 46.9 ps, no port register over), as do every other sign-off check,
+the area and cell goals and 9 of the 10 own checks. Two goals miss by a
+little: setup +9.7 ps against +10 ps and hold at FF +4.9 ps against +6 ps,
+both in `signoff/pending`; and the own view read-back fails on the FF
+clock insertion of the Liberty views (8.4 ps from the layout's, bound
+8 ps). **Release 1.3.1**, the STATUS.CREDIT_STALL bit by metal only on
+release 1.2.2's base layers, stopped in that run on two router shorts and
+was built again on the same build folder after `bd64090` (see
 "Releases"). Release 1.1 (commit `9f51fc0`) remains the signed-off
-release. The figures below are rel-7ee72f0's unless the run column names
+release. The figures below are rel-454eb28's unless the run column names
 another. Records are in [runs/](runs/runs.rst), and "own" rows are the
 project's scripts (`make own-checks`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | rel-7ee72f0, bench `test=workload` |
-| Transposed rate | full rate (1,000 beats per 1,000 cycles) | 1,000 | rel-7ee72f0, bench `test=workload` |
-| Latency, request to first beat | at most 8 cycles | 7 | rel-7ee72f0, bench `test=workload` |
-| Synthesized cells | about 48,000, at most 72,000 | 40,723 | rel-7ee72f0 |
-| Placed cells in the routed layout, taps and fill excluded | about 48,000; release goal at most 50,400 | 49,937 with 1,086 spares and 11 delay cells (55,254 in the flow's count, with taps) | rel-7ee72f0 |
-| Hold buffers | | 4,234 (release 1.2: 4,232, 1.1: 3,728) | rel-7ee72f0, `hold_buffers.py` |
-| Standard-cell area | release goal at most 6,400 um^2 | 6,365.9 um^2 with 135.2 um^2 of spares (release 1.2: 6,365.3) | rel-7ee72f0 |
-| Spare cells | at least 1.5% of the standard-cell area; every register within 20 um of a complete island; every AXI register within 20 um of an `axi_clk` spare flop | 2.12%; 19.60 um at most; 18.44 um at most | own, rel-7ee72f0 |
-| Die area, fixed at RTL freeze | 33,200 to 33,240 um^2 | 33,230 um^2 (222.156 x 149.58 um) | rel-7ee72f0 |
-| Utilization | 53% at the outline | 53.8% placed at freeze (place-4), 56.1% routed | rel-7ee72f0 |
-| Setup, SS 0.63 V 100 C, 5% OCV | met; release goal +10 ps | +10.8 ps | rel-7ee72f0 |
-| Hold, SS, TT and FF, both modes | met; release goal +6 ps kept for flat timing | +14.5, +14.2, +7.9 ps | rel-7ee72f0 |
-| Port skew, `clk` at SS | at most 46.9 ps | **72.5 ps** (missed, writeback group; 51.0 ps at TT) | rel-7ee72f0 |
-| Clock-pin slew at TT | at most 60 ps | 47.3 ps | rel-7ee72f0 |
-| Data-pin slew | Liberty's 320 ps | no pin over | rel-7ee72f0 |
-| Buffer at every switching port | every port | passed | rel-7ee72f0 |
-| SLVT share | at most 35% | 5.9% | own, rel-7ee72f0 |
-| Sustained power at TT | | 118.7 mW (89.1 mW macros) | rel-7ee72f0 |
-| Idle power, standard cells, share of full load | at most 15% | 6.3% (1.99 of 31.50 mW) | own, rel-7ee72f0 |
-| Static IR drop, fed at bump sites 50 um apart | at most 3% per rail | 1.13% | rel-7ee72f0 |
-| Control outputs known after reset | none unknown | none, RTL and netlist | own, rel-7ee72f0 |
-| Scan shift through 16 chains | every chain | 16 of 16, spare flops included (chain 15: 89 flops, 12 spares) | own, rel-7ee72f0 |
-| Line and branch coverage | at least 90% | 98.7% and 98.0% | rel-7ee72f0 (and in CI) |
-| DRC, LVS | clean | passed | rel-7ee72f0 |
-| Hand-off views read back | Liberty within 5 ps of flat timing at SS, TT and FF | all 54 comparisons within; worst 1.22 ps | own, rel-7ee72f0 |
-| Abstract: no obstruction over a pin, a clear path from the edge | every pin | 2,278 signal pins and 72 straps clear on all three pin lines | own, rel-7ee72f0 |
-| Routing trial from the abstract | every edge, pin layer and rail | 2,294 nets, 0 violations, 0 unconnected | own, rel-7ee72f0 |
-| Metal-only trial | only the touched nets rerouted, base layers kept | 16 nets rerouted, the change file's 16; 0 cells added, moved, removed or resized; `frozen` passed | rel-7ee72f0, trial configuration |
+| Row-major rate | 1,000 beats per 1,000 cycles | 1,000 | rel-454eb28, bench `test=workload` |
+| Transposed rate | full rate (1,000 beats per 1,000 cycles) | 1,000 | rel-454eb28, bench `test=workload` |
+| Latency, request to first beat | at most 8 cycles | 7 | rel-454eb28, bench `test=workload` |
+| Synthesized cells | about 48,000, at most 72,000 | 40,723 | rel-454eb28 |
+| Placed cells in the routed layout, taps and fill excluded | about 48,000; release goal at most 50,400 | 50,181 with 1,086 spares and 6 delay cells | rel-454eb28 |
+| Hold buffers | | 4,478, 1,105 of them the kit's hold cells on the writeback inputs (release 1.2.1: 4,234, 1.1: 3,728) | rel-454eb28, `hold_buffers.py` |
+| Standard-cell area | release goal at most 6,400 um^2 | 6,381.7 um^2 with 135.2 um^2 of spares (release 1.2.1: 6,365.9) | rel-454eb28 |
+| Spare cells | at least 1.5% of the standard-cell area; every register within 20 um of a complete island; every AXI register within 20 um of an `axi_clk` spare flop | 2.12%; 19.60 um at most; 18.44 um at most | own, rel-454eb28 |
+| Die area, fixed at RTL freeze | 33,200 to 33,240 um^2 | 33,230 um^2 (222.156 x 149.58 um) | rel-454eb28 |
+| Utilization | 53% at the outline | 56.2% routed | rel-454eb28 |
+| Setup, SS 0.63 V 100 C, 5% OCV | met; release goal +10 ps | **+9.7 ps** (goal missed) | rel-454eb28 |
+| Hold, SS, TT and FF, both modes | met; release goal +6 ps kept for flat timing | +13.9, +12.1, **+4.9 ps** (goal missed at FF) | rel-454eb28 |
+| Port skew, `clk` | at most 46.9 ps at SS, TT and FF; aim 42 ps | 43.9, 32.9, 25.6 ps, no port register over (release 1.2.1: 72.5 ps at SS) | rel-454eb28 |
+| Clock-pin slew at TT | at most 60 ps | 49.2 ps | rel-454eb28 |
+| Data-pin slew | Liberty's 320 ps | no pin over | rel-454eb28 |
+| Buffer at every switching port | every port | passed | rel-454eb28 |
+| SLVT share | at most 35% | 6.3% | own, rel-454eb28 |
+| Sustained power at TT | | 118.7 mW (89.1 mW macros) | rel-454eb28 |
+| Static IR drop, fed at bump sites 50 um apart | at most 3% per rail | 1.13% | rel-454eb28 |
+| Idle power, standard cells, share of full load | at most 15% | 6.4% (1.99 of 31.37 mW) | own, rel-454eb28 |
+| Control outputs known after reset | none unknown | none, RTL and netlist | own, rel-454eb28 |
+| Scan shift through 16 chains | every chain | 16 of 16, spare flops included | own, rel-454eb28 |
+| Line and branch coverage | at least 90% | 98.7% and 98.0% | rel-454eb28 (and in CI) |
+| DRC, LVS | clean | passed | rel-454eb28 |
+| Hand-off views read back | Liberty within 5 ps of flat timing at SS, TT and FF; clock insertion within 8 ps | slack within 1.17 ps; **clock insertion at FF 8.4 ps over the layout's** (own check failed) | own, rel-454eb28 |
+| Abstract: no obstruction over a pin, a clear path from the edge | every pin | passed | own, rel-454eb28 |
+| Routing trial from the abstract | every edge, pin layer and rail | 0 violations | own, rel-454eb28 |
+| Metal-only trial | only the touched nets rerouted, base layers kept | `frozen` passed | rel-454eb28, trial configuration |
 
 ## Releases
 
 Each release is built by `make signoff` from its commit, beside the locked
 limits, with an empty build folder; its release verdict is
 `signoff run signoff/operand_gather.toml --release` on that build.
+
+### Release 1.2.2: port windows and hold cells (not signed off)
+
+Commit `454eb28`; `bd64090` after it changes the metal-only stage for
+release 1.3.1, and the commits after that add the pending rows, the
+sign-off record and documents. The RTL, testbench, constraints, outline,
+spare plan and STATUS.CREDIT_STALL patch are release 1.2.1's. Two flow
+changes ([run record](runs/17-release-122.rst), with the before-and-after
+table for releases 1.1, 1.2.1 and 1.2.2):
+
+- **Port windows.** Each port unit (a port group's registers on one clock
+  branch) has a window at each corner: the 46.9 ps limit less 5 ps, less
+  the drift that its earliest and latest register showed from the stage to
+  sign-off on release 1.2.1 (`flow/port_drift.txt`). After its last clock
+  edit the tree stage times the writeback gate on the taps nearest its aim
+  and keeps the best inside its window, moves the ungated registers up
+  their delay chain and gives late gates earlier taps until every unit is
+  inside, and stops where one is not; the global-route stage checks every
+  unit again at SS, TT and FF, each corner in a session of its own.
+- **Hold cells for the writeback inputs.** The kit's hold cells are freed
+  for those endpoints' repair alone, tier by tier from `HB4xp67` down, so
+  that each takes the smallest cell that covers its need.
+
+Results of run rel-454eb28 (`make signoff THREADS=8`, one uninterrupted
+run of 7,232 s on a fresh clone of `454eb28` with an empty build folder):
+
+- `signoff run` on the release configuration: 29 checks passed, `goals`
+  failed on setup (+9.7 ps) and hold at FF (+4.9 ps); `clocks` passed,
+  with port skew at 43.9, 32.9 and 25.6 ps at SS, TT and FF and no port
+  register over the limit (`make port-groups`: writeback -36.2 to +23.9 ps,
+  tile output -34.1 to +43.9 ps at SS).
+- 50,181 placed cells, 6,381.7 um^2, 4,478 hold buffers (1,105 of them
+  hold cells), 6 delay cells, clock skew 157.6 ps, setup +9.7 ps, hold
+  +13.9, +12.1 and +4.9 ps, wire 551,975 um, 118.7 mW.
+- Own checks: 9 of 10 passed. The view read-back failed on one item, the
+  Liberty views' latest `clk` insertion at FF, 8.4 ps over the layout's
+  against a bound of 8 ps (7.5 ps in release 1.2.1); the slack comparisons
+  stayed within 1.17 ps of flat timing against 5 ps.
+- The trial's sign-off run: 29 checks passed, `frozen` included, `goals`
+  failed on the release layout's hold and setup.
+- The make target ended with an error, since release 1.3.1's metal-only
+  stage stopped on two router shorts (below).
+- Runs record-454eb28, record-trial-454eb28 and release-454eb28:
+  SIGNOFF OPEN for both records (`--record`, tree of `ae58575`), 28
+  checks passed with the lock compared and only the pending goals open,
+  committed as `4781cbc`; runs release-454eb28 and release-trial-454eb28
+  (`--release`, tree of `96b8133`): **SIGNOFF FAIL**, 29 checks passed with
+  the lock compared, `record` included; `goals` fails on setup and hold,
+  which the release bars do not allow open.
+- Run faults-454eb28 (`make own-faults THREADS=4` on that build): 18 of 18
+  faults caught, `port_drift_unmeetable` among them.
+
+### Release 1.3.1: STATUS.CREDIT_STALL by metal only on release 1.2.2 (not signed off)
+
+The same patch, testbench and change design as release 1.3, on release
+1.2.2's base layers; the change file is picked again on release 1.2.2's
+global-route database ([run record](runs/18-credit-stall-131.rst)).
+
+- In run rel-454eb28 the metal-only stage stopped on two M2 shorts: the
+  output pins of two spare buffers of island i19 lie under held wires of an
+  `axi_clk` leaf and `axi_awaddr[6]`, which the global-route database that
+  the pick reads does not show. `d181c37` lists those spares in
+  `eco/credit_stall_avoid.txt`, and the pick takes another AXI island's
+  buffer for `axi_wdata[2]` and inverter pairs for the hold delay.
+- `make credit-stall-release THREADS=8` at `d181c37` on the rel-454eb28
+  build (not the one uninterrupted run): 41 nets rerouted, 0 violations,
+  2 minutes 44 seconds, 6.9 GB. The change's sign-off passed 29 checks,
+  `frozen` included (base layers, pins, outline, tree and M8, M9, V8
+  unchanged), and failed `goals` on release 1.2.2's setup and hold and on
+  the placed-cell goal, which still named release 1.2.1's 49,937 cells;
+  `5d5f76e` sets it to release 1.2.2's 50,181.
+- Scan shift passed on all 16 chains of the changed netlist, and the spare
+  check with the 23 used spares marked. The mask list names 13 changed
+  masks, M1 to M7 and V1 to V6, and no base layer; the abstract equals
+  release 1.2.2's byte for byte; the hand-off `build/handoff_credit_stall`
+  holds 18 files.
+- Run record-credit-stall-454eb28 (`--record`, tree of `4781cbc`): SIGNOFF
+  OPEN, 28 checks passed with only release 1.2.2's pending goals open,
+  committed as `96b8133`. Run release-credit-stall-454eb28 (`--release`,
+  tree of `96b8133`): **SIGNOFF FAIL**, 29 checks passed with the lock
+  compared, `frozen` and `record` included; `goals` fails on release
+  1.2.2's setup and hold.
+- The patched bench fails on the frozen RTL and on release 1.2.2's
+  synthesized and final netlists, in the five runs that read the new bit
+  (run csfails-454eb28, `make credit-stall-fails
+  CREDIT_STALL_GATES=build/operand_gather/7_eco`).
 
 ### Release 1.3: STATUS.CREDIT_STALL by metal only on release 1.2.1 (not signed off)
 
@@ -277,39 +367,61 @@ release 1.0.1's abstract with its layout.
 
 ## Closed and open
 
+Figures in this README come from run rel-454eb28 at `454eb28` (release
+1.2.2) and the steps on its build named under "Releases"; the commits after
+`454eb28` change only the metal-only stage and release 1.3.1's change file
+(`bd64090`, `d181c37`), goals, pending rows, records and documents.
+
 Closed: the specification and review table, the protocol model check, the
 full-size RTL with `FULL_SWIZZLE_GROUPS` = 8 (frozen at `6227e6d`), the
 bench with coverage and mutants, the kit set-up without the withdrawn
 256x128 macro, synthesis, the constraints for both modes, the outline fixed
 at the freeze figures and held by its goal, the flow from floorplan to GDS
-with the ECO stage and its delay cells, every sign-off check on the
-release 1.1 and 1.2 layouts, the release 1.1 goals, the release 1.2 goals
-on the release 1.2.1 layout (hold at FF +7.9 ps), the spare cells on both
-clocks and their check, the spare flops' clock arrivals, the metal-only
-ECO stage and its trial with `frozen` passing, the STATUS.CREDIT_STALL
-patch, its bench and its change file through the metal-only stage, the
-hand-off views read back against flat timing, the abstract with reachable
-pins and its routing trial, and the own checks, each seen to fail on its
-fault input (`make own-faults`, `make credit-stall-masks-fault`).
+with the ECO stage and its delay cells, port skew on the spare-cell base
+(43.9, 32.9 and 25.6 ps at SS, TT and FF against 46.9 ps, each port unit
+held to a window at the tree stage and after global route), the
+writeback inputs' hold cells, every sign-off check on the release 1.1 and
+1.2.2 layouts but the goals, the release 1.1 goals, the area and cell
+goals on release 1.2.2, the spare cells on both clocks and their check,
+the spare flops' clock arrivals, the metal-only ECO stage and its trial
+with `frozen` passing, the STATUS.CREDIT_STALL patch, its bench and its
+change file through the metal-only stage on release 1.2.2 (0 violations,
+13 metal masks, no base layer), the hand-off views read back against
+flat timing in slack, the abstract with reachable pins and its routing
+trial, and the own checks, each seen to fail on its fault input (`make
+own-faults`, `make credit-stall-masks-fault`, `make port-window-fault`).
 
 Open:
 
-- Release 1.2.1 misses port skew: 72.5 ps at SS and 51.0 ps at TT against
-  46.9 ps, on the writeback input group (1,452 port registers over at SS).
-  The tree stage's 40 ps lead for that group put its gate on the root net,
-  which cut the writeback ports' hold buffers from 2,431 to 530 but left
-  the group too far ahead of the mean. It stands in `signoff/pending` for
-  the release, trial and release 1.3 configurations, so none is signed off
-  and the release bars fail. The next tree must keep the gate one level
-  down, as release 1.2 did (46.7 ps), and find the 400 to 600 hold buffers
-  that this costs elsewhere (run record 15).
-- Release 1.2.1 and 1.3 were built by one `make signoff` run in two parts
-  on one build folder (a fresh clone of `491bb15` to the ECO stage, then
-  `7ee72f0` onward); no single uninterrupted run of `7ee72f0` was made.
-- Setup is +10.8 ps against the goal of +10 ps, and clock skew rose to
-  175.0 ps. Spare flops by the writeback group arrive up to 94.8 ps after
-  their neighbours at SS; the hand-off gives the offsets, and a change file
-  there must time its paths with them.
+- Release 1.2.2 misses two goals: setup +9.7 ps at SS against +10 ps
+  (swizzle group 1's select to result path) and hold +4.9 ps at FF against
+  +6 ps (a macro input of bank 6). The ECO stage swaps only setup paths
+  under 4 ps, and it judges hold on the finish stage's extraction with its
+  delay cells estimated, never on its own extraction after routing them,
+  where that endpoint fell from +8.0 to +4.9 ps. Both stand in
+  `signoff/pending` for the release, trial and release 1.3.1
+  configurations, so none is signed off and the release bars fail. A
+  second ECO round on the routed extraction was written and tried on a copy
+  of the build, and its swap session stopped twice inside OpenSTA on the
+  same input where two other sessions ran through; it is not in the flow.
+- The own view read-back fails on one item: the Liberty views' latest
+  `clk` insertion at FF is 8.4 ps over the layout's clock report against a
+  bound of 8 ps (release 1.2.1: 7.5 ps, passed). The cause was not found.
+- Port skew at SS is 43.9 ps on `tile_tag[5]`, within the limit but over
+  the 42 ps aim: from global route to sign-off the ungated tile output
+  registers moved 12.8 ps against the 7.5 ps of the drift table, which was
+  measured on release 1.2.1. `make port-drift` on the rel-454eb28 build
+  gives the next table; it has not been taken into `flow/port_drift.txt`.
+- Release 1.3.1 was not built by the one uninterrupted run: that run's
+  metal-only stage stopped on two router shorts, and the change file was
+  picked again and built on the same build folder afterwards. The pick
+  reads the global-route database, which cannot show a held wire over a
+  spare's pin; the two such spares are listed by hand in
+  `eco/credit_stall_avoid.txt`.
+- Clock skew is 157.6 ps. Spare flops by the writeback and tile output
+  groups arrive up to 48.7 ps away from their neighbours at SS; the
+  hand-off gives the offsets, and a change file there must time its paths
+  with them.
 - One mutant survives, the reset of `u_event_counters.clear_seen`. It is
   equivalent: it differs only when `rst_n` is released while an AXI clear
   is asserted, and the counters are zero in that cycle either way (review
@@ -324,8 +436,6 @@ Open:
   access rules and the quadrant's real floorplan are not covered.
 - The mask list counts M1 shapes outside the placed cells as metal, so a
   change whose router lands on a pin changes the M1 mask too.
-- The delay cells `HB1xp67` to `HB4xp67` were judged at global route only
-  and stay barred.
 
 ## Building
 
@@ -341,13 +451,16 @@ folder.
 | `make synth` | ORFS synthesis |
 | `make place` | floorplan on the fixed outline, macros, pins, power grid, scan flops, placement |
 | `make place-check` | the placed design against the fixed outline, the floorplan and the scan targets |
-| `make final` | scan stitching, clock trees, routing, fill, netlist, SPEF and GDS |
+| `make final` | scan stitching, clock trees with each port unit held to its window at SS and FF, global routing with the windows checked again at SS, TT and FF, detailed routing, fill, netlist, SPEF and GDS |
 | `make eco` | the ECO stage on the routed database: threshold-voltage swaps for setup, slew and hold, delay cells on the endpoints still under 8 ps with only their nets routed again, a new GDS and the layout picture |
 | `make views` | hand-off views: late and early Liberty per corner with setup and hold tabled over the input edge, each corner in its own session, LEF, GDS, netlist, SPEF, SDC, port slack per corner |
 | `make own-checks` | the project's own checks on the ECO layout, the view read-back and the spare check (counts, tie-off, area share and reach against `flow/spares/islands.txt`) included |
 | `make own-faults` | each own check on a copy of the layout, views or kit with its fault from tests/faults; passes when every check fails |
+| `make port-groups` | on a finished build: each port group's earliest and latest register against the `clk` mean at SS, TT and FF from sign-off's arrivals, with the registers over the limit on each side (a breakdown of sign-off's port skew item; `make signoff` runs it) |
+| `make port-drift` | on a finished build: the drift of each port unit from the tree stage's final report and from global route to sign-off, written to `flow/port_drift.txt.new` for review |
+| `make port-window-fault` | the global-route stage's port window check with an unmeetable drift table; passes when the check stops (part of `make own-faults`) |
 | `make hold-report` | on a finished build: hold buffers by what they feed at the tree, global-route and ECO stages, and the hold slack that each class of endpoint loses from global route to sign-off at FF |
-| `make signoff` | `make final`, `make eco`, `make views`, the whole `signoff` run on the ECO layout, the own checks, the spare flops' clock arrivals, the hand-off folder `build/handoff`, `make trial` and `make credit-stall-release` |
+| `make signoff` | `make final`, `make eco`, `make views`, the whole `signoff` run on the ECO layout, `make port-groups`, the own checks, the spare flops' clock arrivals, the hand-off folder `build/handoff`, `make trial` and `make credit-stall-release` |
 | `make spare-arrivals` | each spare flop's clock arrival at SS and FF beside the functional registers on its clock within 20 um of its island |
 | `make metal-eco ECO=eco/NAME.tcl` | the metal-only ECO stage: the change file reconnects cells of the ECO layout, only the nets it touches are routed again, and stage `8_NAME` gets its database, DEF, netlist, SPEF and GDS, with its report (touched nets, held nets compared, time and memory) |
 | `make trial` | `make metal-eco ECO=eco/trial.tcl`, the sign-off run of `signoff/operand_gather_eco_trial.toml` on `8_trial`, and the scan shift and spare checks on it |
