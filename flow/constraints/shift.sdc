@@ -19,6 +19,10 @@ set_timing_derate -late 1.05 -net_delay
 # The RAM has only a typical view, so it carries twice the cell derate.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
+# A cell-delay derate does not reach a timing check, so the RAM's setup and
+# hold checks take the 10% of their own: 55 ps for the view's 50 ps.
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x64]
 
 # BOUNDARY
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]

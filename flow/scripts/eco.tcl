@@ -17,7 +17,7 @@ set output [file rootname $::env(PNR_OUTPUT)]
 # again. An incremental detailed route was tried for inserted buffers, and
 # the router took up every net of the die again (trial on final-3: 30% of
 # its first pass in 7 minutes and 21 GB), which is no ECO.
-set eco_setup_margin 4.0    ;# ps at SS
+set eco_setup_margin 14.0   ;# ps at SS, 4 ps over the goal of +10 ps for the step to sign-off
 set eco_hold_margin 8.0     ;# ps at SS and FF, over the 6 ps kept for flat timing at the top
 set eco_slew_margin 1.0     ;# ps under Liberty's limit
 set eco_setup_guard 40.0    ;# ps of setup a cell keeps before it is slowed for hold
