@@ -1,5 +1,5 @@
-# RELEASE 1.3
-# Release 1.2.1's layout with STATUS.CREDIT_STALL added by metal only, signed
+# RELEASE 1.3.1
+# The release layout with STATUS.CREDIT_STALL added by metal only, signed
 # off and handed off on its own. pnr.mk and route.mk set the folders after
 # this file is read, so the names below expand in the recipes only.
 CREDIT_STALL_ECO := eco/credit_stall.tcl
@@ -21,24 +21,38 @@ credit-stall-release:
 	$(MAKE) --no-print-directory credit-stall credit-stall-synth || exit 1; \
 	$(MAKE) --no-print-directory metal-eco ECO=$(CREDIT_STALL_ECO) || exit 1; \
 	signoff run $(CREDIT_STALL_CONFIG) -j 12 || status=1; \
-	$(MAKE) --no-print-directory credit-stall-own || status=1; \
 	$(MAKE) --no-print-directory credit-stall-views || status=1; \
+	$(MAKE) --no-print-directory credit-stall-own || status=1; \
 	$(MAKE) --no-print-directory credit-stall-masks || status=1; \
 	$(MAKE) --no-print-directory credit-stall-handoff || status=1; \
 	exit $$status
 
 # OWN CHECKS
+# The project's checks that judge a layout, its netlist and its views, run on
+# the changed ones: the scan shift and spare checks, the reset X check, the
+# idle power, the clock report and the read-back of the changed views against
+# that clock report, on the changed layout's own extraction. The views must be
+# written first. The checks of the base layers (threshold voltage share, macro
+# shape, abstract trial) are release 1.2.2's, since the change keeps them.
+CREDIT_STALL_OWN_CHECKS := scan-shift spare-check xprop-reset idle-power clock-report view-readback
 credit-stall-own:
 	@status=0; mkdir -p $(CREDIT_STALL_REPORTS); \
-	for check in scan-shift spare-check; do \
+	for check in $(CREDIT_STALL_OWN_CHECKS); do \
 		$(MAKE) --no-print-directory own-$$check OWN_DB=$(CREDIT_STALL_LAYOUT).odb OWN_NETLIST=$(CREDIT_STALL_LAYOUT).v \
-			OWN_REPORTS=$(CREDIT_STALL_REPORTS) OWN_WORK=$(PNR_DIR)/own_credit_stall || status=1; \
+			OWN_SPEF=$(CREDIT_STALL_LAYOUT).spef OWN_REPORTS=$(CREDIT_STALL_REPORTS) OWN_WORK=$(PNR_DIR)/own_credit_stall \
+			VIEW_READBACK_DIR=$(CREDIT_STALL_VIEWS) VIEW_CLOCK_REPORT=$(CREDIT_STALL_REPORTS)/clock-report.rpt \
+			|| status=1; \
+	done; \
+	echo "== project checks on $(notdir $(CREDIT_STALL_LAYOUT))"; \
+	grep -h ' PASS$$\| FAIL$$\| ERROR ' $(CREDIT_STALL_OWN_CHECKS:%=$(CREDIT_STALL_REPORTS)/%.rpt) 2>/dev/null | grep -v '^#'; \
+	for check in $(CREDIT_STALL_OWN_CHECKS); do \
+		test -s $(CREDIT_STALL_REPORTS)/$$check.rpt || { echo "$$check: no report"; status=1; }; \
 	done; \
 	exit $$status
 
 # VIEWS
-# One corner a session, as for release 1.2.1. The sessions write their port
-# arrivals beside the models, to keep release 1.2.1's under reports/. The
+# One corner a session, as for the release. The sessions write their port
+# arrivals beside the models, to keep the release's under reports/. The
 # abstract is written from the changed layout for the hand-off's comparison.
 credit-stall-views:
 	@mkdir -p $(CREDIT_STALL_VIEWS) $(PNR_LOGS)
@@ -60,8 +74,9 @@ credit-stall-masks:
 		--layer-map $(PNR_KIT)/KLayout/asap7.lyp --threads $(PNR_THREADS) --report $(CREDIT_STALL_MASKS)
 
 # HAND-OFF
-# The abstract must equal release 1.2.1's byte for byte, and that one is
-# handed off.
+# The abstract must equal the release's byte for byte, and that one is handed
+# off. The change's sign-off timing reports, clock report, sustained and idle
+# power and IR drop go with it, as in the release's hand-off.
 credit-stall-handoff:
 	python3 scripts/handoff_metal.py --layout $(CREDIT_STALL_LAYOUT) --views $(CREDIT_STALL_VIEWS) \
 		--release-lef $(VIEW_DIR)/operand_gather.lef --change $(CREDIT_STALL_ECO) --own $(CREDIT_STALL_REPORTS) \

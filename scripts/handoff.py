@@ -35,6 +35,53 @@ def digest(path):
     return hasher.hexdigest()[:16]
 
 
+# The sign-off timing reports of each mode and corner, the clock report, the
+# sustained and idle power and the static IR drop, which every hand-off
+# carries. take() fails on a missing or empty source; a missing figure or
+# drop line fails here. The folders timing, power and ir must exist under out.
+def collect_reports(signoff, own, out, take, entries, on):
+    run = signoff.name
+    report = signoff / "report.json"
+    if not report.is_file():
+        fail(f"missing {report}")
+    figures = json.loads(report.read_text()).get("figures", {})
+    for mode in MODES:
+        for corner in CORNERS:
+            for side in ("setup", "hold"):
+                take(signoff / "timing" / mode / corner / f"{side}.rpt",
+                     f"timing/{side}_{mode}_{corner}.rpt", f"sign-off run {run}")
+    take(own / "clock-report.rpt", "timing/clocks.rpt", f"own check clock-report{on}")
+
+    # POWER
+    names = ["power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
+             "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "workload_ns",
+             "workload_energy_nj"]
+    missing = [name for name in names if name not in figures]
+    if missing:
+        fail(f"{report} has no {', '.join(missing)}")
+    lines = [f"# Sustained workload at TT, sign-off run {run}"]
+    lines += [f"{name} {figures[name]:.4f}" for name in names]
+    lines.append(f"standard_cell_power_mw {figures['power_mw'] - figures['macro_power_mw']:.4f}")
+    (out / "power" / "sustained.rpt").write_text("\n".join(lines) + "\n")
+    entries.append(("power/sustained.rpt", f"sign-off run {run} (report.json figures)"))
+    take(own / "idle-power.rpt", "power/idle.rpt", f"own check idle-power{on}")
+
+    # IR
+    lines = [f"# Static IR drop at TT, sign-off run {run}"]
+    for rail in ("VDD", "VSS"):
+        log = signoff / "ir" / f"{rail}.log"
+        if not log.is_file():
+            fail(f"missing {log}")
+        text = log.read_text()
+        worst = re.search(r"Worstcase IR drop:\s*(\S+)", text)
+        share = re.search(r"Percentage drop\s*:\s*(\S+)", text)
+        if not worst or not share:
+            fail(f"{log} has no worst-case drop")
+        lines.append(f"{rail} worst_drop_v {worst.group(1)} percent {share.group(1)}")
+    (out / "ir" / "drop.rpt").write_text("\n".join(lines) + "\n")
+    entries.append(("ir/drop.rpt", f"sign-off run {run} (ir/VDD.log, ir/VSS.log)"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", type=Path, required=True)
@@ -49,7 +96,6 @@ def main():
         fail(f"missing {report}")
     result = json.loads(report.read_text())
     run = args.signoff.name
-    figures = result.get("figures", {})
     verdict = result.get("verdict", "")
     revision = commit()
 
@@ -83,14 +129,9 @@ def main():
         take(args.views / f"operand_gather_{mode}.sdc", f"views/operand_gather_{mode}.sdc",
              "flow/constraints")
 
-    # TIMING
-    for mode in MODES:
-        for corner in CORNERS:
-            for side in ("setup", "hold"):
-                take(args.signoff / "timing" / mode / corner / f"{side}.rpt",
-                     f"timing/{side}_{mode}_{corner}.rpt", f"sign-off run {run}")
+    # TIMING, CLOCKS, POWER AND IR
+    collect_reports(args.signoff, args.own, args.out, take, entries, "")
 
-    take(args.own / "clock-report.rpt", "timing/clocks.rpt", "own check clock-report")
     take(args.own / "view-readback.rpt", "views/readback.rpt", "own check view-readback")
     take(args.own / "abstract-trial.rpt", "views/abstract_trial.rpt", "own check abstract-trial")
     take(args.own / "spare-inventory.tsv", "spares/inventory.tsv", "own check spare-check, ECO layout")
@@ -98,35 +139,6 @@ def main():
     for corner in ("SS", "FF"):
         take(args.own / f"spare-arrivals-{corner}.rpt", f"spares/arrivals_{corner}.rpt",
              "spare flop clock arrivals against their neighbours (make spare-arrivals)")
-
-    # POWER
-    names = ["power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",
-             "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "workload_ns",
-             "workload_energy_nj"]
-    missing = [name for name in names if name not in figures]
-    if missing:
-        fail(f"{report} has no {', '.join(missing)}")
-    lines = [f"# Sustained workload at TT, sign-off run {run}"]
-    lines += [f"{name} {figures[name]:.4f}" for name in names]
-    lines.append(f"standard_cell_power_mw {figures['power_mw'] - figures['macro_power_mw']:.4f}")
-    (args.out / "power" / "sustained.rpt").write_text("\n".join(lines) + "\n")
-    entries.append(("power/sustained.rpt", f"sign-off run {run} (report.json figures)"))
-    take(args.own / "idle-power.rpt", "power/idle.rpt", "own check idle-power")
-
-    # IR
-    lines = [f"# Static IR drop at TT, sign-off run {run}"]
-    for rail in ("VDD", "VSS"):
-        log = args.signoff / "ir" / f"{rail}.log"
-        if not log.exists():
-            fail(f"missing {log}")
-        text = log.read_text()
-        worst = re.search(r"Worstcase IR drop:\s*(\S+)", text)
-        share = re.search(r"Percentage drop\s*:\s*(\S+)", text)
-        if not worst or not share:
-            fail(f"{log} has no worst-case drop")
-        lines.append(f"{rail} worst_drop_v {worst.group(1)} percent {share.group(1)}")
-    (args.out / "ir" / "drop.rpt").write_text("\n".join(lines) + "\n")
-    entries.append(("ir/drop.rpt", f"sign-off run {run} (ir/VDD.log, ir/VSS.log)"))
 
     # MANIFEST
     stamp = datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%d %H:%M UTC")

@@ -7,7 +7,7 @@ import re
 import shutil
 from pathlib import Path
 
-from handoff import commit, digest, fail
+from handoff import collect_reports, commit, digest, fail
 
 CORNERS = ["SS", "TT", "FF"]
 MODES = ["func", "shift"]
@@ -58,7 +58,7 @@ def main():
     stage = args.layout.name
     sources = [args.layout.with_suffix(suffix) for suffix in (".gds", ".v", ".spef")]
     sources += [args.views / "operand_gather.lef", args.release_lef, args.own / "spare-inventory.tsv",
-                args.own / "spare-check.rpt", args.masks]
+                args.own / "spare-check.rpt", args.own / "view-readback.rpt", args.masks]
     for corner in CORNERS:
         sources += [args.views / f"operand_gather_{corner}{kind}" for kind in (".lib", "_early.lib", "_ports.rpt")]
     for source in sources:
@@ -79,11 +79,13 @@ def main():
 
     if args.out.exists():
         shutil.rmtree(args.out)
-    for folder in ("views", "timing", "spares"):
+    for folder in ("views", "timing", "power", "ir", "spares"):
         (args.out / folder).mkdir(parents=True)
     entries = []
 
     def take(source, target, maker):
+        if not source.is_file() or source.stat().st_size == 0:
+            fail(f"missing or empty {source}")
         shutil.copyfile(source, args.out / target)
         entries.append((target, maker))
 
@@ -106,6 +108,11 @@ def main():
             fail(f"missing {sdc}")
         take(sdc, f"views/operand_gather_{mode}.sdc", "flow/constraints")
 
+    # TIMING, CLOCKS, POWER AND IR
+    # From the change's own sign-off run and own checks on the changed layout.
+    collect_reports(args.signoff, args.own, args.out, take, entries, f" on {stage}")
+    take(args.own / "view-readback.rpt", "views/readback.rpt", f"own check view-readback on {stage}")
+
     # SPARES AND MASKS
     take(args.own / "spare-inventory.tsv", "spares/inventory.tsv", f"own check spare-check on {stage}")
     take(args.own / "spare-check.rpt", "spares/check.rpt", f"own check spare-check on {stage}")
@@ -120,8 +127,6 @@ def main():
         lines.append(f"{target} {digest(args.out / target)} {maker}")
     (args.out / "MANIFEST").write_text("\n".join(lines) + "\n")
     print(f"handoff: {len(entries)} files in {args.out}, commit {revision}, run {run} {verdict}")
-    if verdict == "no report":
-        fail(f"missing {report}")
 
 
 if __name__ == "__main__":
