@@ -134,10 +134,11 @@ synchronous to ``axi_clk``. Both resets are active low and synchronous.
      - 
      - scan chains 0 to 14 on ``clk``, chain 15 on ``axi_clk``
 
-A transfer on a valid/ready pair happens at a rising edge at which both are
-high. ``wb_valid`` and ``tile_credit`` are taken at every rising edge at
-which they are high. The outputs ``scan_out`` are driven low until scan is
-inserted.
+A transfer on a valid/ready pair happens at a rising edge out of reset (see
+Resets) at which both are high. ``req_valid`` may fall, and ``req_data``
+change, before the transfer. ``wb_valid`` and ``tile_credit`` are taken at
+every rising edge out of reset (see Resets) at which they are high. The
+outputs ``scan_out`` are driven low until scan is inserted.
 
 Register file
 -------------
@@ -243,10 +244,12 @@ starts at the next edge. A credit that would raise the count above 16 is dropped
 and sets STATUS.CREDIT_OVERFLOW. A credit added in a cycle in which a beat
 starts is never dropped, since the count then stays at or below 16.
 
-A cycle in which a beat cannot start for want of a credit, which is the event
-that CREDIT_STALL_COUNT counts, sets STATUS.CREDIT_STALL whether or not
-CTRL.COUNT_EN is set. The bit is set at the ``clk`` edge that ends that cycle,
-one core cycle after the edge that starts it.
+A credit stall is a cycle in which the current request has a beat left to
+start, no earlier rule issues an operation (see Timing and rate), and no
+credit is available. CREDIT_STALL_COUNT counts these cycles, and each one
+sets STATUS.CREDIT_STALL whether or not CTRL.COUNT_EN is set. The bit is set
+at the ``clk`` edge that ends that cycle, one core cycle after the edge that
+starts it.
 
 Timing and rate
 ---------------
@@ -303,10 +306,10 @@ Where requests meet
 - A read and a writeback of one register. A read pass issued after the
   writeback's operation returns the new data, so every request accepted at
   or after the edge that accepts the writeback sees the new data. A request
-  accepted earlier may return old or new data for each 128-bit chunk of a
-  beat still to be read, and the order is free. The warp scheduler's
-  scoreboard keeps this from happening, and the testbench does not check
-  such chunks.
+  accepted earlier may return old or new data for each 128-bit chunk that
+  its read passes read after the edge that accepts the writeback, and the
+  order is free. The warp scheduler's scoreboard keeps this from happening,
+  and the testbench does not check such chunks.
 - Two registers of one beat on one bank. Handled by the replay above, with
   no effect on data.
 - A writeback and a beat in one cycle. The writeback goes first and the beat
@@ -314,22 +317,27 @@ Where requests meet
 - Illegal requests take their four operations and credits like legal ones
   and do not touch the register file.
 - AXI accesses never stall traffic. A write to CTRL.ENABLE applies to
-  requests accepted after its write response. A write to COUNT_EN, CLEAR or
-  STATUS takes effect at most six core cycles after its write response. A
-  counter read during traffic returns the count at some edge between the
-  read's acceptance and the response.
+  requests accepted at or after the edge that takes its write response. A
+  write to COUNT_EN, CLEAR or STATUS takes effect at most six core cycles
+  after its write response, each counter and status bit at its own edge in
+  that window. A read of a counter, STATUS or CREDITS returns the value that
+  the register holds at some core edge from the read's acceptance to the
+  edge that raises ``axi_rvalid``.
 
 AXI4-Lite registers
 -------------------
 
-One write and one read can be outstanding. ``axi_awready`` and
-``axi_wready`` are independent: the unit accepts each channel when its holding
-register is empty, performs the write when it has both, and holds
-``axi_bvalid`` until ``axi_bready``. A read is accepted when no read data is
-waiting and answered with ``axi_rvalid`` one or more cycles later. Address
-bits 1:0 must be zero. An access to an address that is not listed, a
-misaligned one, or a write to a read-only register is answered SLVERR (2) and
-changes nothing (a read returns zero). Strobes apply per byte.
+Two writes and one read can be outstanding: a second write's address and
+data are taken while the first response waits. ``axi_awready`` and
+``axi_wready`` are independent. The unit accepts each channel when its
+holding register is empty, performs the write and raises ``axi_bvalid`` at the
+first ``axi_clk`` edge at which it holds both channels and no response is
+waiting, and holds ``axi_bvalid`` until ``axi_bready``. A read is accepted
+when no read data is waiting, and ``axi_rvalid`` rises at the ``axi_clk``
+edge after the read is accepted. Address bits 1:0 must be zero. An access to
+an address that is not listed, a misaligned one, or a write to a read-only
+register is answered SLVERR (2) and changes nothing (a read returns zero).
+Strobes apply per byte.
 
 .. list-table:: Register map
    :header-rows: 1
@@ -351,7 +359,7 @@ changes nothing (a read returns zero). Strobes apply per byte.
      - 0
      - [0] ILLEGAL: an illegal request was accepted;
        [1] CREDIT_OVERFLOW: a credit was dropped;
-       [2] CREDIT_STALL: a beat could not start for want of a credit
+       [2] CREDIT_STALL: a credit stall occurred
    * - 0x008
      - CREDITS
      - read
@@ -386,7 +394,8 @@ changes nothing (a read returns zero). Strobes apply per byte.
      - CREDIT_STALL_COUNT
      - read
      - 0
-     - cycles in which a beat could not start for want of a credit
+     - cycles in which the current request has a beat left to start, no
+       earlier rule issues an operation, and no credit is available
    * - 0x024
      - IDLE_COUNT
      - read
@@ -398,31 +407,38 @@ only while CTRL.COUNT_EN is set. A status bit that is set and cleared in the
 same cycle stays set, and a counter clear wins over an event in its cycle.
 Bits that the table does not list read as zero. STATUS.CREDIT_STALL is
 present from release 1.3, and earlier releases read bit 2 as zero. Bits 0 and
-1 are the same in every release. Whether IDLE_COUNT counts the cycle right
-after a core reset ends is free.
+1 are the same in every release. Whether IDLE_COUNT counts the cycle that
+starts at the first edge at which ``rst_n`` is sampled high is free.
 
 Resets
 ------
 
 ``rst_n`` is registered once before it is used. The core is in reset at an
 edge when ``rst_n`` is low at that edge or was low at the edge before. At
-such an edge no transfer is taken: a request, a writeback or a credit
-there is ignored, and ``req_ready`` is low in the cycle after it. Reset clears
-the sequencer and pipeline, the credit count (to 16), the tile outputs, the
-status bits and the counters, and drops every beat in flight, so the tensor
-core must drop its buffered beats on the same reset. Because the reset is
-registered, the pipeline still advances at the first edge at which ``rst_n``
-is low: a beat may appear on ``tile_valid`` in the cycle after that edge, and
-a writeback accepted before the reset still writes its register. The register file keeps
+such an edge no transfer is taken, even where ``req_ready`` is still high at
+the first such edge. A request, a writeback or a credit there is ignored, and
+``req_ready`` is low in the cycle after it. Reset clears the sequencer and
+pipeline, the credit count (to 16), the tile outputs, the status bits and the
+counters, and drops every beat in flight, so the tensor core must drop its
+buffered beats on the same reset. Because the reset is registered, the
+pipeline still advances at the first edge at which ``rst_n`` is low: a beat
+may appear on ``tile_valid`` in the cycle after that edge, and a writeback
+accepted before the reset still writes its register. The register file keeps
 its contents. ``rst_n`` alone does not touch the AXI state machine or CTRL.
 AXI reads during a core reset return the core registers' reset values.
 
 ``axi_rst_n`` is registered once in the ``axi_clk`` domain. The AXI side is in
 reset at an ``axi_clk`` edge when ``axi_rst_n`` is low at that edge or was
 low at the edge before. At such an edge no AXI transfer is taken, the AXI
-state is cleared, so the ready and valid outputs are low in the cycle after,
-any access in progress is dropped, and CTRL returns to its reset value. ``axi_rst_n`` alone does not affect core
-traffic: requests, writebacks, credits, status and counters carry on.
+state is cleared (the ready and valid outputs are low in the cycle after),
+CTRL returns to its reset value, and any access in progress is dropped. A
+write is performed at the edge that raises ``axi_bvalid``, so an AXI reset
+before that edge drops it, and one after it drops only the response.
+
+``axi_rst_n`` alone does not affect core traffic, apart from CTRL's return to
+0x3, which the core follows within six core cycles of the first AXI reset
+edge, so a disabled unit takes requests again and the counters count.
+Requests, writebacks, credits, status and counters otherwise carry on.
 
 The minimum length of each reset is two edges of its own clock at which it is
 sampled low (2 ``clk`` cycles for ``rst_n``, 2 ``axi_clk`` cycles for
