@@ -44,6 +44,7 @@ signoff: final eco views $(VIEW_EARLY) $(PNR_REPORTS)/7_eco_units.png
 	$(MAKE) --no-print-directory port-groups || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory spare-arrivals || status=1; \
+	$(MAKE) --no-print-directory clock-pairs || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory trial || status=1; \
 	$(MAKE) --no-print-directory credit-stall-release || status=1; \

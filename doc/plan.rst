@@ -329,7 +329,10 @@ Budgets
 Timing per stage: 938 ps less 28 ps of uncertainty, about 45 ps of
 clock-to-output, 20 ps of setup, 5% OCV and 18 ps of scan mux leaves about
 780 ps of logic and wire. The macro's view is typical-only, so it carries a
-10% derate (about 240 ps clock-to-output, 55 ps setup and hold). Its 50 ps
+10% derate (about 240 ps clock-to-output, 55 ps setup and hold). Both modes'
+constraints put it on the cell delays (``-cell_delay``, early 0.90 and late
+1.10) and on the setup and hold checks (``-cell_check``, late and early
+1.10), since a cell-delay derate does not reach a check. Its 50 ps
 hold on 1,184 input pins would cost about five buffers each, so the macros
 are clocked ahead of their input registers rather than padded.
 

@@ -23,6 +23,8 @@ credit-stall-release:
 	signoff run $(CREDIT_STALL_CONFIG) -j 12 || status=1; \
 	$(MAKE) --no-print-directory credit-stall-views || status=1; \
 	$(MAKE) --no-print-directory credit-stall-own || status=1; \
+	$(MAKE) --no-print-directory clock-pairs CLOCK_PAIRS_DB=$(CREDIT_STALL_LAYOUT).odb \
+		CLOCK_PAIRS_SIGNOFF=$(CREDIT_STALL_SIGNOFF) CLOCK_PAIRS_OWN=$(CREDIT_STALL_REPORTS) || status=1; \
 	$(MAKE) --no-print-directory credit-stall-masks || status=1; \
 	$(MAKE) --no-print-directory credit-stall-handoff || status=1; \
 	exit $$status

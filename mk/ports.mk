@@ -8,11 +8,14 @@
 #   by hand, as it sets the windows of later runs.
 # port-window-fault: the global-route window check on this build with an
 #   unmeetable drift table (tests/cases/port_drift_unmeetable.txt) must stop.
+# clock-pairs: worst sign-off slack of the register paths between clk and
+#   axi_clk each way at SS, TT and FF, one corner a session on sign-off's
+#   parasitics, and the pin skew that they allow, for the hand-off.
 PORT_SIGNOFF ?= $(SIGNOFF_DIR)
 PORT_REPORTS = $(PNR_REPORTS)/ports
 PORT_RUN ?= $(notdir $(CURDIR))
 
-.PHONY: port-groups port-drift port-window-fault
+.PHONY: port-groups port-drift port-window-fault clock-pairs
 
 port-groups:
 	@mkdir -p $(PORT_REPORTS)
@@ -39,3 +42,27 @@ port-window-fault:
 	fi
 	grep 'FLW-0308' $(PORT_REPORTS)/port_window_fault.log
 	@echo "port-window-fault: the window check stopped on an unmeetable window, as it should"
+
+CLOCK_PAIRS_DB ?= $(PNR_DIR)/7_eco.odb
+CLOCK_PAIRS_SIGNOFF ?= $(SIGNOFF_DIR)
+CLOCK_PAIRS_OWN ?= $(OWN_REPORTS)
+
+clock-pairs:
+	@mkdir -p $(CLOCK_PAIRS_OWN)/clock_pairs
+	@status=0; \
+	for corner in slow:SS typical:TT fast:FF; do \
+		PNR_CORNERS=$${corner%:*} PNR_INPUT=$(CLOCK_PAIRS_DB) PORT_SPEF=$(CLOCK_PAIRS_SIGNOFF)/parasitics/$${corner#*:}.spef \
+			PORT_OUTPUT=$(CLOCK_PAIRS_OWN)/clock_pairs/$${corner#*:}.txt \
+			openroad -no_init -threads 2 -exit scripts/ports/clock_pairs.tcl \
+			> $(CLOCK_PAIRS_OWN)/clock_pairs/$${corner#*:}.log 2>&1 & \
+	done; \
+	for job in 1 2 3; do wait -n || status=1; done; \
+	for corner in SS TT FF; do \
+		grep -q '^clock_pairs: ' $(CLOCK_PAIRS_OWN)/clock_pairs/$$corner.log \
+			|| { tail -5 $(CLOCK_PAIRS_OWN)/clock_pairs/$$corner.log; status=1; }; \
+	done; \
+	test $$status = 0 || exit 1; \
+	python3 scripts/ports/clock_pairs.py --pairs $(CLOCK_PAIRS_OWN)/clock_pairs/{SS,TT,FF}.txt \
+		--clock-report $(CLOCK_PAIRS_OWN)/clock-report.rpt --run $(PORT_RUN) > $(CLOCK_PAIRS_OWN)/clock-pairs.rpt.part \
+		&& mv $(CLOCK_PAIRS_OWN)/clock-pairs.rpt.part $(CLOCK_PAIRS_OWN)/clock-pairs.rpt
+	@grep -v '^#' $(CLOCK_PAIRS_OWN)/clock-pairs.rpt

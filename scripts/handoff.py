@@ -35,8 +35,8 @@ def digest(path):
     return hasher.hexdigest()[:16]
 
 
-# The sign-off timing reports of each mode and corner, the clock report, the
-# sustained and idle power and the static IR drop, which every hand-off
+# The sign-off timing reports of each mode and corner, the clock report and
+# clock pair slacks, the sustained and idle power and the static IR drop, which every hand-off
 # carries. take() fails on a missing or empty source; a missing figure or
 # drop line fails here. The folders timing, power and ir must exist under out.
 def collect_reports(signoff, own, out, take, entries, on):
@@ -51,6 +51,7 @@ def collect_reports(signoff, own, out, take, entries, on):
                 take(signoff / "timing" / mode / corner / f"{side}.rpt",
                      f"timing/{side}_{mode}_{corner}.rpt", f"sign-off run {run}")
     take(own / "clock-report.rpt", "timing/clocks.rpt", f"own check clock-report{on}")
+    take(own / "clock-pairs.rpt", "timing/clock_pairs.rpt", f"make clock-pairs{on}, sign-off run {run}'s parasitics")
 
     # POWER
     names = ["power_mw", "macro_power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw",

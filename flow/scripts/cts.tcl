@@ -674,8 +674,11 @@ estimate_parasitics -placement
 set port_drift [read_port_drift [file join [file dirname [info script]] .. port_drift.txt] tree]
 set port_views {SS SS FF FF}          ;# corner, view in this session
 set port_tap_trials 6                 ;# taps timed for each gate
+set ungated_tap_trials 16             ;# taps timed for the ungated root, whose units span five groups
 set port_tap_reach 120.0              ;# um, farthest tap a gate may take; the RAMs' own nets are left out
 set writeback_guard 2.0               ;# ps inside the writeback window's lower edge
+set ungated_guard 5.0                 ;# ps inside the ungated window's upper edge
+set ungated_root clkbuf_regs_0_clk
 
 # The port units on a branch, and their offsets at each corner:
 # {corner unit earliest latest low high}
@@ -712,17 +715,29 @@ proc rows_inside {rows} {
 }
 
 # How far a branch's units stand from the aim: the writeback branch aims at
-# its lower edge plus the guard, other branches at their windows' centres.
-# Rows outside count ten times.
-proc branch_score {rows writeback} {
+# its lower edge plus the guard, the ungated branch at its upper edge less the
+# guard, and other branches at their windows' centres. Rows outside count ten
+# times.
+proc branch_aim {gate} {
+  if {[string match u_write_path.* $gate]} {
+    return low
+  }
+  return [expr {$gate eq $::ungated_root ? "high" : "centre"}]
+}
+
+proc branch_miss {aim earliest latest low high} {
+  switch $aim {
+    low     { return [expr {$low + $::writeback_guard - $earliest}] }
+    high    { return [expr {$high - $::ungated_guard - $latest}] }
+    default { return [expr {($low + $high) / 2.0 - ($earliest + $latest) / 2.0}] }
+  }
+}
+
+proc branch_score {rows aim} {
   set score 0.0
   foreach row $rows {
     lassign $row corner unit earliest latest low high
-    if {$writeback} {
-      set miss [expr {abs($earliest - $low - $::writeback_guard)}]
-    } else {
-      set miss [expr {abs(($earliest + $latest) / 2.0 - ($low + $high) / 2.0)}]
-    }
+    set miss [expr {abs([branch_miss $aim $earliest $latest $low $high])}]
     if {$earliest < $low || $latest > $high} {
       set miss [expr {$miss * 10.0 + 100.0}]
     }
@@ -731,9 +746,31 @@ proc branch_score {rows writeback} {
   return $score
 }
 
-# Moves a gate's clock pin to the tap whose timed result scores best, among
-# the port_tap_trials taps whose predicted shift comes closest to the aim.
-proc place_port_gate {gate} {
+# Nets below a clock buffer, which its own input may not take
+proc subtree_nets {inst} {
+  set nets {}
+  set todo [list [[$inst getFirstOutput] getNet]]
+  while {[llength $todo]} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    dict set nets $net 1
+    foreach term [$net getITerms] {
+      set load [$term getInst]
+      if {[$term isInputSignal] && [[$load getMaster] getName] in $::clock_buffers} {
+        set output [$load getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# Moves a gate's clock pin (or the ungated root's input) to the tap whose
+# timed result scores best, among the port_tap_trials taps whose predicted
+# shift comes closest to the aim.
+proc place_port_gate {gate {branch ""} {pin CLK}} {
   global block taps wire_delay_per_um dbu port_tap_trials
   set inst ""
   foreach candidate [$block getInsts] {
@@ -744,21 +781,18 @@ proc place_port_gate {gate} {
   if {$inst eq ""} {
     utl::error FLW 309 "No clock gate $gate."
   }
-  set clock_pin [$inst findITerm CLK]
-  set writeback [string match u_write_path.* $gate]
-  set units [branch_units $gate]
+  set clock_pin [$inst findITerm $pin]
+  set own_nets [expr {$pin eq "CLK" ? {} : [subtree_nets $inst]}]
+  set aim [branch_aim $gate]
+  set units [branch_units [expr {$branch eq "" ? $gate : $branch}]]
   set rows [branch_status $units]
-  set best [list [branch_score $rows $writeback] [$clock_pin getNet] $rows]
+  set best [list [branch_score $rows $aim] [$clock_pin getNet] $rows]
   # Shift wanted at SS, from the first row of the slow corner
   set wanted {}
   foreach row $rows {
     lassign $row corner unit earliest latest low high
     if {$corner ne "SS"} continue
-    if {$writeback} {
-      lappend wanted [expr {($low + $::writeback_guard - $earliest) * 1.05}]
-    } else {
-      lappend wanted [expr {(($low + $high) / 2.0 - ($earliest + $latest) / 2.0) * 1.05}]
-    }
+    lappend wanted [expr {[branch_miss $aim $earliest $latest $low $high] * 1.05}]
   }
   set wanted [expr {[tcl::mathop::+ {*}$wanted] / [llength $wanted]}]
   set now [rise_arrival [get_pins [$clock_pin getName]]]
@@ -766,20 +800,22 @@ proc place_port_gate {gate} {
   set candidates {}
   foreach tap $taps {
     lassign $tap net arrival tap_x tap_y
-    if {$net eq [$clock_pin getNet] || [string match clkbuf_macro_* [$net getName]]} continue
+    if {$net eq [$clock_pin getNet] || [string match clkbuf_macro_* [$net getName]]
+        || [dict exists $own_nets $net]} continue
     set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
     if {$distance > $::port_tap_reach} continue
     set shift [expr {$arrival + $distance * $wire_delay_per_um - $now}]
     lappend candidates [list $net [expr {abs($shift - $wanted)}] $distance]
   }
   set original [$clock_pin getNet]
-  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$port_tap_trials - 1}]] {
+  set trials [expr {$aim eq "high" ? $::ungated_tap_trials : $port_tap_trials}]
+  foreach candidate [lrange [lsort -real -index 1 $candidates] 0 [expr {$trials - 1}]] {
     lassign $candidate net - distance
     $clock_pin disconnect
     $clock_pin connect $net
     estimate_parasitics -placement
     set rows [branch_status $units]
-    set score [branch_score $rows $writeback]
+    set score [branch_score $rows $aim]
     puts [format "port windows: %s on %s %.0f um away scores %.1f, %s" $gate [$net getName] $distance $score \
       [expr {[rows_inside $rows] ? "inside" : "outside"}]]
     if {$score < [lindex $best 0]} {
@@ -826,6 +862,11 @@ for {set round 0} {$round < $port_rounds} {incr round} {
     }
     set name [bypass_ungated_delay]
     if {$name eq ""} {
+      # Gates hung on the delay chain by the late gate passes leave no
+      # single-load buffer to bypass, so the root takes an earlier tap.
+      puts "port windows: ungated registers over their window, no delay buffer to bypass"
+      collect_taps
+      place_port_gate $ungated_root ungated A
       break
     }
     puts "port windows: ungated registers over their window, $name bypassed"
