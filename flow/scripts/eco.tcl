@@ -173,7 +173,10 @@ if {$step ne "hold_slow"} {
 
 # HOLD
 # On each failing path the slowest cell that can be slowed without taking
-# the setup slack at its output under the guard takes its slower twin.
+# the setup slack at any of its pins under the guard takes its slower twin.
+# A register's own setup check counts: a write data register slowed from L
+# to R for the RAM input that it feeds took 20 ps more setup time at its D
+# pin, which stood at +18 ps (run rel-107f7d5).
 for {set round 0} {$round < $eco_rounds} {incr round} {
   set changed 0
   set count 0
@@ -191,8 +194,11 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
           continue
         }
         set setup Inf
-        foreach pin [get_pins -of_objects [lindex $entry 2] -filter "direction==output"] {
-          set setup [expr {min($setup, [get_property $pin slack_max])}]
+        foreach pin [get_pins -of_objects [lindex $entry 2]] {
+          set slack [get_property $pin slack_max]
+          if {[string is double -strict $slack]} {
+            set setup [expr {min($setup, $slack)}]
+          }
         }
         if {$setup > $eco_setup_guard} {
           dict set chosen $inst $slower
@@ -223,17 +229,26 @@ for {set round 0} {$round < $eco_rounds} {incr round} {
 # mean falls faster. Only the nets that the cells split are routed again, in
 # the next session, with every other wire held.
 set eco_delay_cell BUFx2_ASAP7_75t_R
+# An endpoint that took a cell is held to the target plus an allowance,
+# since the cell's wires are only estimated here: in run rel-454eb28 a bank 6
+# write data input fell from +8.0 ps here to +4.9 ps on the routed extraction.
 set eco_delay_target 8.0          ;# ps at SS and FF in this session
+set eco_delay_allowance 4.0       ;# ps more for an endpoint with a delay cell
 set eco_delay_setup_guard 60.0    ;# ps of setup an endpoint keeps before it takes a cell
 set delay_cells {}
+set delayed_ends {}
 set touched_nets {}
 if {$step ne "hold_slow"} {
   for {set round 0} {$round < 3} {incr round} {
     set ends {}
     foreach corner $corner_names {
-      foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $eco_delay_target \
+      foreach path [find_timing_paths -path_delay min -corner $corner \
+          -slack_max [expr {$eco_delay_target + $eco_delay_allowance}] \
           -group_path_count 1000 -endpoint_path_count 1] {
-        dict set ends [get_full_name [get_property $path endpoint]] 1
+        set name [get_full_name [get_property $path endpoint]]
+        if {[get_property $path slack] < $eco_delay_target || [dict exists $delayed_ends $name]} {
+          dict set ends $name 1
+        }
       }
     }
     set added 0
@@ -258,6 +273,7 @@ if {$step ne "hold_slow"} {
       }
       dict set touched_nets $net 1
       dict set touched_nets [$new_net getName] 1
+      dict set delayed_ends $name 1
       incr added
     }
     puts [format "eco delay round %d: %d endpoints under %.1f ps, %d cells, worst now %s ps" \
