@@ -74,6 +74,30 @@ proc net_driver {net} {
   return ""
 }
 
+# A load on a scan path: a scan input, the gate at a chain's end before
+# scan_out, or a buffer or inverter whose own loads reach one. Such a load
+# stays on its register: moved to a clone, it would end the chain at the
+# spare flop and cut out the flops between them.
+proc on_scan_path {term {depth 0}} {
+  set inst [$term getInst]
+  if {[[$term getMTerm] getName] eq "SI" || [string match scan_out_gate_* [$inst getName]]} {
+    return 1
+  }
+  if {$depth > 16 || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set net [[$inst getFirstOutput] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal] && [on_scan_path $load [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc spare {island type} {
   return [$::block findInst "spare_${island}_${type}_0"]
 }
@@ -111,7 +135,7 @@ proc nearest_island_with {point type} {
 }
 
 # INVERTER PAIR
-# One load of a crossbar register's output, scan hops left out. A register's
+# One load of a crossbar register's output, scan paths left out. A register's
 # D is taken first, then any load.
 set pair ""
 foreach direct {1 0} {
@@ -122,7 +146,7 @@ foreach direct {1 0} {
     }
     set net [[$inst findITerm QN] getNet]
     foreach load [$net getITerms] {
-      if {[$load isOutputSignal] || [[$load getMTerm] getName] eq "SI" || ![slack_ok $load]
+      if {[$load isOutputSignal] || [on_scan_path $load] || ![slack_ok $load]
           || $direct && !([is_register [$load getInst]] && [[$load getMTerm] getName] eq "D")} {
         continue
       }
@@ -171,14 +195,14 @@ if {$rebuild eq ""} {
 }
 
 # REGISTER CLONE
-# A register with four or more loads besides its scan hop
+# A register with four or more loads besides its scan path
 set clone ""
 foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
   if {![is_register $inst] || ![is_ungated $inst] || ![slack_ok [$inst findITerm D]]} {
     continue
   }
   set loads [lmap term [[[$inst findITerm QN] getNet] getITerms] {
-    if {[$term isOutputSignal] || [[$term getMTerm] getName] eq "SI"} continue
+    if {[$term isOutputSignal] || [on_scan_path $term]} continue
     set term
   }]
   if {[llength $loads] < 4 || [llength [lmap term $loads {if {[slack_ok $term]} continue; set term}]]} {
@@ -195,25 +219,27 @@ if {$clone eq ""} {
 }
 
 # AXI REGISTER CLONE
-# An ungated AXI register with two or more loads besides its scan hop,
-# cloned into an axi_clk spare flop
+# An ungated AXI register with two or more loads besides its scan path,
+# cloned into an axi_clk spare flop that takes half of them; failing that, one
+# with a single such load, which the clone takes.
 set axi_clone ""
-foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-  if {![string match u_axi_lite_regs.* [$inst getName]] || ![is_register $inst] || ![is_ungated $inst]
-      || ![slack_ok [$inst findITerm D]]} {
-    continue
-  }
-  set loads [lmap term [[[$inst findITerm QN] getNet] getITerms] {
-    if {[$term isOutputSignal] || [[$term getMTerm] getName] eq "SI"} continue
-    set term
-  }]
-  if {[llength $loads] < 2 || [llength [lmap term $loads {if {[slack_ok $term]} continue; set term}]]} {
-    continue
-  }
-  lassign [nearest_island_with [inst_point $inst] axiflop] island distance
-  if {$island ne "" && $distance <= $reach} {
-    set axi_clone [list $inst $loads $island $distance]
-    break
+foreach least {2 1} {
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {$axi_clone ne "" || ![string match u_axi_lite_regs.* [$inst getName]] || ![is_register $inst]
+        || ![is_ungated $inst] || ![slack_ok [$inst findITerm D]]} {
+      continue
+    }
+    set loads [lmap term [[[$inst findITerm QN] getNet] getITerms] {
+      if {[$term isOutputSignal] || [on_scan_path $term]} continue
+      set term
+    }]
+    if {[llength $loads] < $least || [llength [lmap term $loads {if {[slack_ok $term]} continue; set term}]]} {
+      continue
+    }
+    lassign [nearest_island_with [inst_point $inst] axiflop] island distance
+    if {$island ne "" && $distance <= $reach} {
+      set axi_clone [list $inst $loads $island $distance]
+    }
   }
 }
 if {$axi_clone eq ""} {
@@ -260,7 +286,7 @@ puts $out ""
 lassign $clone inst loads island distance
 set flop spare_${island}_flop_0
 set flop_net [[[$block findInst $flop] findITerm QN] getNet]
-puts $out [format "# REGISTER CLONE, %s, %d loads, island %s %.1f um away" [$inst getName] [llength $loads] $island $distance]
+puts $out [format "# REGISTER CLONE, %s, %d load%s, island %s %.1f um away" [$inst getName] [llength $loads] [expr {[llength $loads] == 1 ? "" : "s"}] $island $distance]
 puts $out "eco_disconnect $flop D"
 puts $out "eco_connect $flop D {[[[$inst findITerm D] getNet] getName]}"
 foreach term [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {
@@ -272,10 +298,10 @@ puts $out ""
 lassign $axi_clone inst loads island distance
 set flop spare_${island}_axiflop_0
 set flop_net [[[$block findInst $flop] findITerm QN] getNet]
-puts $out [format "# AXI REGISTER CLONE, %s, %d loads, island %s %.1f um away" [$inst getName] [llength $loads] $island $distance]
+puts $out [format "# AXI REGISTER CLONE, %s, %d load%s, island %s %.1f um away" [$inst getName] [llength $loads] [expr {[llength $loads] == 1 ? "" : "s"}] $island $distance]
 puts $out "eco_disconnect $flop D"
 puts $out "eco_connect $flop D {[[[$inst findITerm D] getNet] getName]}"
-foreach term [lrange $loads 0 [expr {[llength $loads] / 2 - 1}]] {
+foreach term [lrange $loads 0 [expr {max(1, [llength $loads] / 2) - 1}]] {
   puts $out "eco_disconnect {[[$term getInst] getName]} [[$term getMTerm] getName]"
   puts $out "eco_connect {[[$term getInst] getName]} [[$term getMTerm] getName] {[$flop_net getName]}"
 }
