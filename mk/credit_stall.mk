@@ -101,7 +101,7 @@ credit-stall-fails: $(CREDIT_STALL_DESIGN)
 	@mkdir -p $(CREDIT_STALL_FAILS_DIR) build/signoff
 	@python3 -c "$$credit_stall_design" '' $(CREDIT_STALL_DIR)/ '' > $(CREDIT_STALL_FAILS_DIR)/design.json
 	$(call credit_stall_expect_fail,$(CONFIG),bench,$(CREDIT_STALL_FAILS_OUT))
-	@echo "credit-stall-fails: the patched bench fails on the frozen RTL (releases 1.2.1 and 1.2.2), on STATUS.CREDIT_STALL"
+	@echo "credit-stall-fails: the patched bench fails on the frozen RTL (releases 1.2.1 to 1.2.3), on STATUS.CREDIT_STALL"
 ifneq ($(CREDIT_STALL_GATES),)
 	@printf '%s\n' 'include = ["signoff/operand_gather.limits.toml", "signoff/power_sources.toml", "signoff/operand_gather.design.toml"]' \
 		'name = "operand_gather_credit_stall_fails"' '[vars]' 'design = "$(CREDIT_STALL_FAILS_DIR)/design.json"' \

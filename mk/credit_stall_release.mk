@@ -1,4 +1,4 @@
-# RELEASE 1.3.1
+# RELEASE 1.3.2
 # The release layout with STATUS.CREDIT_STALL added by metal only, signed
 # off and handed off on its own. pnr.mk and route.mk set the folders after
 # this file is read, so the names below expand in the recipes only.
@@ -35,7 +35,7 @@ credit-stall-release:
 # idle power, the clock report and the read-back of the changed views against
 # that clock report, on the changed layout's own extraction. The views must be
 # written first. The checks of the base layers (threshold voltage share, macro
-# shape, abstract trial) are release 1.2.2's, since the change keeps them.
+# shape, abstract trial) are the base release's, since the change keeps them.
 CREDIT_STALL_OWN_CHECKS := scan-shift spare-check xprop-reset idle-power clock-report view-readback
 credit-stall-own:
 	@status=0; mkdir -p $(CREDIT_STALL_REPORTS); \

@@ -1,7 +1,7 @@
 include = ["signoff/operand_gather.limits.toml", "signoff/power_sources.toml", "signoff/operand_gather.design.toml"]
 
 [vars]
-# release 1.3.1, which adds STATUS.CREDIT_STALL to the patched copy by metal only on the release layout
+# release 1.3.2, which adds STATUS.CREDIT_STALL to the patched copy by metal only on the release layout
 design = "build/eco/credit_stall/design.json"
 layout = "build/operand_gather/8_credit_stall"
 
@@ -14,9 +14,9 @@ keep = ["base_layers", "pins", "outline", "clock_tree"]
 layers = ["M8", "M9", "V8"]
 reason = "a metal-only change reconnects spare cells on the signal layers and leaves the base layers, pins, tree and power mesh as released"
 
-# RELEASE 1.3.1 GOALS
-# The change keeps every cell of release 1.2.2 in place (50,181 placed cells
-# in run rel-454eb28) and reroutes only the 41 nets of its change file.
+# RELEASE 1.3.2 GOALS
+# The change keeps every cell of release 1.2.3 in place (49,603 placed cells
+# in run rel-3b2e208) and reroutes only the 49 nets of its change file.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006
@@ -39,10 +39,10 @@ max = 0
 
 [[goal]]
 figure = "placed_cells"
-min = 50181
-max = 50181
+min = 49603
+max = 49603
 
 [[goal]]
 figure = "nets_rerouted"
-min = 41
-max = 41
+min = 49
+max = 49
