@@ -346,3 +346,70 @@ the test or run that covers it. Bench runs are named by their plusargs.
        SS and FF are there.
      - the global-route stage's TT window log; the hold figures of the
        release run at FF
+   * - U6
+     - The RAM's view is typical-only and the plan gives it a 10% derate,
+       55 ps setup and hold, but the constraints derated only its cell
+       delays, which do not reach a timing check: its setup and hold
+       checks stood at the view's 50 ps, and release 1.2.2's worst hold
+       endpoint, a bank 6 write data input at +4.9 ps at FF, had the
+       missing 5 ps as its whole margin.
+     - serious
+     - Both modes' constraints derate the RAM's checks too
+       (``set_timing_derate -cell_check``, late and early 1.10), so the
+       flow's repairs and sign-off time 55 ps.
+     - the ``goals`` and ``timing`` checks of the release run, on every
+       configuration, whose RAM input paths read a library setup and hold
+       time of 55 ps (``timing/hold_func_FF.rpt`` of the hand-off)
+   * - U7
+     - With the RAM check derate the second late-gate pass hung clock
+       gates on the ungated root's delay chain, so no single-load delay
+       buffer was left to bypass, and the ungated units stood 68 ps after
+       the ``clk`` mean at SS against a window edge of 37.6 ps; the tree
+       stage stopped with FLW-0307 (run rel-c47ac0d).
+     - serious
+     - Where no delay buffer is left to bypass, the ungated root takes the
+       earlier tap that puts the ungated units nearest 5 ps inside their
+       upper window edge, timed on 16 taps.
+     - the tree stage's and the global-route stage's window reports in the
+       release run; the ``clocks`` items at SS, TT and FF
+   * - U8
+     - The metal-only release's target judged its changed layout only by
+       sign-off, scan shift and the spare check, and its hand-off carried
+       no timing, clock, power or IR report, although its Liberty views
+       are written again from the changed layout and the quadrant takes
+       them.
+     - serious
+     - The metal-only release target writes the changed views first, then runs
+       the reset X check, idle power, clock report and view read-back on
+       the changed layout, netlist, extraction and views beside the scan
+       shift and spare checks; its hand-off collects the same timing,
+       clock pair, clock, power and IR reports as the release's, and
+       stops when one is missing.
+     - the metal-only release target in the release run (``own_credit_stall``
+       reports and the hand-off ``MANIFEST``)
+   * - U9
+     - The ECO stage's hold swaps guarded only the setup slack at a cell's
+       outputs. A write data register slowed from L to R for the RAM
+       input that it feeds took 20 ps more setup time at its own D pin,
+       which stood at +18.1 ps, and setup fell to -1.8 ps at SS (run
+       rel-107f7d5, first ECO pass).
+     - serious
+     - The guard takes the worst setup slack over every pin of the cell,
+       so a register's own D check counts. An endpoint that took a delay
+       cell is held to 12 ps in the later rounds, 4 ps over the target,
+       since its new wires are only estimated there.
+     - the ECO stage's log (``kept`` lines) and the ``goals`` check of the
+       release run
+   * - U10
+     - The trial's pick left out a register's scan input when it chose the
+       loads that a clone takes, but not a buffer or gate on the scan
+       path. An AXI register at the end of chain 15 drove its
+       ``scan_out`` gate through two buffers, the clone took the first of
+       them, and the trial netlist's chain 15 ended at the spare flop,
+       25 flops long against 89 (run rel-3b2e208, own check
+       ``scan-shift`` on ``8_trial``).
+     - serious
+     - The pick leaves every load on a scan path with its register: a scan
+       input, a ``scan_out`` gate, or a buffer, inverter or hold cell that
+       reaches one. An AXI clone with one functional load takes that load.
+     - the own check ``scan-shift`` on the trial netlist in ``make trial``

@@ -3,34 +3,24 @@ Integration notes
 
 These notes are for the SM quadrant that instantiates ``operand_gather``.
 The port behaviour is in the interface note and is not repeated here.
-Release 1.2.2 (commit ``454eb28``, run rel-454eb28) is the current layout,
-and release 1.3.1 changes its metal only ("Release 1.3.1"). Neither is
-signed off: release 1.2.2 misses its setup goal by 0.3 ps (+9.7 ps against
-+10 ps) and its hold goal at FF by 1.1 ps (+4.9 ps against the +6 ps kept
-for flat timing at the quadrant), and the own read-back of its views puts
-the Liberty views' latest ``clk`` insertion at FF 8.4 ps over the layout's.
-Its port skew, release 1.2.1's miss, passes: 43.9, 32.9 and 25.6 ps at SS,
-TT and FF against 46.9 ps. Release 1.1 (commit ``9f51fc0``, run
-rel-9f51fc0) is the signed-off release, and its notes are in that commit.
-Figures come from run rel-454eb28 where no run is named. No quadrant-level
-place and route has been run, so none of these figures has been seen from
-the quadrant's side except in the stand-in described under "Views read
-back".
+Release 1.2.3 (the layout that commit ``3b2e208`` builds, run rel-3b2e208)
+is the current layout, and release 1.3.2 changes its metal only ("Release
+1.3.2"). Figures come from run rel-3b2e208 where no run is named. Timing
+figures of paths through the RAM, and every power and IR figure, rest on
+its typical-only view with a 10% derate, so they are estimates. No quadrant-level place and route has been run, so none of
+these figures has been seen from the quadrant's side except in the
+stand-in described under "Views read back".
 
-Release 1.2.2 at a glance (run rel-454eb28): 50,181 placed cells with
-1,086 spares and 6 delay cells, 6,381.7 um^2, setup +9.7 ps, hold +13.9,
-+12.1 and +4.9 ps at SS, TT and FF, ``clk`` skew 157.6 ps, port skew
-43.9 ps at SS and 32.9 ps at TT, 118.7 mW sustained, idle 6.4% of full
-load, IR drop 1.13%.
+Release 1.2.3 at a glance: 49,603 placed cells with 1,086 spares and 13
+delay cells, 6,349.3 um^2, setup +17.7 ps, hold +15.2, +15.6 and +6.2 ps
+at SS, TT and FF, ``clk`` skew 174.8 ps, port skew 40.8, 29.1 and 24.3 ps
+at SS, TT and FF, 118.8 mW sustained, idle 6.2% of full load, IR drop
+1.13%.
 
-What changed at the ports from release 1.2.1: nothing in the port list,
-the pin positions or the constraints; the abstract's pins are those of
-release 1.2.1. The writeback input registers now stand 21 to 36 ps ahead
-of the ``clk`` mean at SS (release 1.2.1: up to 72.5 ps), and the tile
-output and request registers at most 43.9 ps after it (release 1.2.1:
-67.2 ps), so the hold and setup arcs of the Liberty views on ``wb_*``,
-``tile_*`` and ``req_*`` move by that much; the quadrant takes the new
-views.
+The port list, the pin positions and the port budgets are release 1.2.2's,
+so the abstract's pins stand. The constraints now derate the macro's setup
+and hold checks too, and the layout is new, so the quadrant must take this
+release's Liberty views and SPEF.
 
 Port timing
 -----------
@@ -68,7 +58,8 @@ with a 3 fF load. The worst slack inside the block on each port group is
 in ``timing/ports_*.rpt`` of the hand-off. It is taken in functional mode
 with the late model's constraints, which replace the driving cell by its
 edge at each input and leave the output load out, so it differs from
-sign-off's by a few picoseconds:
+sign-off's by a few picoseconds. The figures are estimates, since paths
+into and out of the RAM rest on its typical-only view:
 
 .. list-table::
    :header-rows: 1
@@ -78,50 +69,51 @@ sign-off's by a few picoseconds:
      - Hold at SS
      - Hold at FF
    * - ``req_*`` inputs
-     - +167.3 ps
-     - +27.9 ps
-     - +2.0 ps
+     - +160.4 ps
+     - +24.2 ps
+     - +7.4 ps
    * - ``req_ready``
-     - +242.6 ps
-     - +157.9 ps
-     - +80.3 ps
+     - +231.2 ps
+     - +167.9 ps
+     - +86.5 ps
    * - ``wb_*`` inputs
-     - +109.6 ps
-     - +24.5 ps
-     - +5.0 ps
+     - +108.6 ps
+     - +29.5 ps
+     - +13.0 ps
    * - ``tile_credit``
-     - +235.0 ps
-     - +60.5 ps
-     - +26.5 ps
+     - +222.0 ps
+     - +75.1 ps
+     - +37.2 ps
    * - ``tile_*`` outputs
-     - +307.4 ps
-     - +82.2 ps
-     - +36.4 ps
+     - +289.5 ps
+     - +64.1 ps
+     - +25.7 ps
    * - ``axi_*`` inputs
-     - +562.7 ps
-     - +17.1 ps
+     - +516.9 ps
+     - +31.0 ps
      - +6.0 ps
    * - ``axi_*`` outputs
-     - +677.6 ps
-     - +86.7 ps
-     - +38.4 ps
+     - +709.7 ps
+     - +86.0 ps
+     - +36.5 ps
    * - ``scan_in``, ``scan_en``
-     - +203.5 ps
-     - +29.6 ps
-     - +9.5 ps
+     - +161.5 ps
+     - +18.6 ps
+     - +13.2 ps
    * - ``rst_n``
-     - +80.7 ps
-     - +36.9 ps
-     - +9.5 ps
+     - +103.0 ps
+     - +41.5 ps
+     - +9.7 ps
    * - ``axi_rst_n``
-     - +569.0 ps
-     - +60.5 ps
-     - +20.5 ps
+     - +516.9 ps
+     - +71.4 ps
+     - +24.1 ps
 
 Hold margin
 -----------
 
-Sign-off reads these worst slacks inside the block, in both modes:
+Sign-off reads these worst slacks inside the block, in both modes
+(estimates: the worst hold endpoint is a RAM input):
 
 .. list-table::
    :header-rows: 1
@@ -129,34 +121,96 @@ Sign-off reads these worst slacks inside the block, in both modes:
    * - Corner
      - Setup
      - Hold
-     - Hold endpoints under +6 ps
+     - Worst hold endpoint
    * - SS
-     - +10.3 ps
-     - +20.7 ps
-     - none
+     - +17.7 ps
+     - +15.2 ps
+     -
    * - TT
-     - +181.8 ps
-     - +12.0 ps
-     - none
+     - +182.7 ps
+     - +15.6 ps
+     -
    * - FF
-     - +247.3 ps
-     - +1.7 ps
-     - one, ``req_data[22]`` into ``u_request_decoder.tag[6]``
+     - +240.8 ps
+     - +6.2 ps
+     - bank 7's high macro, ``wd_in[24]`` from ``write_data_q[88]``, with the
+       macro's 55 ps hold check
 
 Flat timing at the quadrant reads hold inside a block about 4 to 6 ps worse
-than the block alone. The block is meant to keep at least +6 ps at every
-corner for that, which would leave the quadrant's flat run at 0 ps or
-better inside the block. Global route repairs hold to a margin for each
-class of endpoint (scan hops across clock leaves 22 ps, scan hops on one
-leaf and endpoints held from a port 12 ps, registers and macro inputs
-18 ps, derived in the plan), and the ECO stage to 8 ps where a slower twin
-exists, then puts a delay cell in front of any endpoint still under 8 ps.
-Release 1.2 missed that margin on one endpoint (+1.7 ps at FF on
-``req_data[22]`` into ``u_request_decoder.tag[6]``). Release 1.2.1 keeps
-+7.9 ps at FF (run rel-7ee72f0).
+than the block alone. The block keeps at least +6 ps at every corner for
+that, which leaves the quadrant's flat run at 0 ps or better inside the
+block. The macro's setup and hold checks carry the 10% derate of its
+typical-only view (55 ps for the view's 50 ps).
+
+Clocks
+------
+
+The block times every path between ``clk`` and ``axi_clk`` as a
+synchronous one-cycle path with both clocks aligned at their pins: CTRL
+and the clear commands into the core, and the counters, CREDITS and STATUS
+into ``axi_rdata``. A Liberty model carries no check between its two clock
+pins, so the quadrant cannot time these paths from the views and must hold
+the skew between the pins within these bounds (``timing/clock_pairs.rpt``,
+``make clock-pairs`` on sign-off's parasitics). With ``axi_clk`` d ps after
+``clk`` at the pins, paths from ``clk`` to ``axi_clk`` gain d of setup and
+lose d of hold, and paths back do the opposite:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` to ``axi_clk``, setup / hold
+     - ``axi_clk`` to ``clk``, setup / hold
+     - ``axi_clk`` at most this late
+     - ``axi_clk`` at most this early
+   * - SS
+     - +392.0 / +60.8 ps
+     - +149.9 / +95.1 ps
+     - 60.8 ps
+     - 95.1 ps
+   * - TT
+     - +557.4 / +30.4 ps
+     - +353.7 / +59.5 ps
+     - 30.4 ps
+     - 59.5 ps
+   * - FF
+     - +647.2 / +8.7 ps
+     - +467.1 / +36.6 ps
+     - 8.7 ps
+     - 36.6 ps
+
+The insertion delay of each tree from its pin, the mean and range of the
+register and macro clock pins (own check ``clock-report``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean
+     - ``clk`` range
+     - ``axi_clk`` mean
+     - ``axi_clk`` range
+   * - SS
+     - 333.9 ps
+     - 200.7 to 385.0 ps
+     - 363.6 ps
+     - 355.1 to 377.9 ps
+   * - TT
+     - 244.9 ps
+     - 141.8 to 288.6 ps
+     - 268.7 ps
+     - 262.5 to 282.1 ps
+   * - FF
+     - 194.9 ps
+     - 108.9 to 233.6 ps
+     - 212.8 ps
+     - 206.6 to 225.8 ps
 
 Power and IR drop
 -----------------
+
+All figures are estimates, since the macro's power is Liberty's and the
+2.5 mW a macro given for IR analysis.
 
 .. list-table::
    :header-rows: 1
@@ -169,21 +223,21 @@ Power and IR drop
    * - Sustained workload, TT
      - 89.1 mW
      - 29.6 mW
-     - 118.7 mW
+     - 118.8 mW
      - sign-off power check, with 2.5 mW a macro added to Liberty's
    * - Sustained workload, TT
      - 47.9 mW
-     - 31.4 mW
-     - 79.4 mW
+     - 31.5 mW
+     - 79.5 mW
      - own check ``idle-power``, Liberty only
    * - Idle, TT
      - 47.9 mW
-     - 1.9 mW
+     - 2.0 mW
      - 49.9 mW
      - own check ``idle-power``, Liberty only
 
 The block's own static IR drop at TT with the sustained workload is
-1.13% on VDD and 1.11% on VSS, against the specification's 3% a rail.
+an estimated 1.13% on VDD and 1.11% on VSS, against the specification's 3% a rail.
 That leaves about 1.9% of the 3% to the quadrant's grid and bumps. The
 analysis feeds each M9 strap at points 4 um apart under 16 um bump pads, one
 pad for each rail about every 50 um in both directions, with VSS pads
@@ -268,30 +322,38 @@ plan's section "Spare cells" gives the model and the contents.
   the base layers, pins, outline, clock tree and the M8, V8 and M9 mesh.
   The views of the changed layout must then be written again.
 
-Release 1.3
------------
+Release 1.3.2
+-------------
 
-Release 1.3 adds STATUS bit 2, CREDIT_STALL (read, write 1 to clear), by
-metal only on release 1.2.1's base layers; the interface note describes
-the bit. Its hand-off is ``build/handoff_credit_stall/`` of run
-rel-7ee72f0, with its own ``MANIFEST``:
+Release 1.3.2 adds STATUS bit 2, CREDIT_STALL (read, write 1 to clear), by
+metal only on release 1.2.3's base layers; the interface note describes
+the bit. It is built by the same run, and its hand-off is
+``build/handoff_credit_stall/``, with its own ``MANIFEST``:
 
-- the changed layout's GDS, netlist, SPEF and Liberty for SS, TT and FF,
-  written from the changed layout one corner a session;
-- the abstract LEF, which must equal release 1.2.1's byte for byte, so the
-  quadrant's floorplan and routing of release 1.2.1 stand;
+- the changed layout's GDS, netlist, SPEF, SDC and Liberty for SS, TT and
+  FF, written from the changed layout one corner a session, and its port
+  slack per corner;
+- the abstract LEF, which must equal release 1.2.3's byte for byte, so the
+  quadrant's floorplan and routing of release 1.2.3 stand;
+- the change's sign-off setup and hold reports per mode and corner, its
+  clock report and clock pair slacks, its sustained and idle power and IR
+  drop, and the read-back of its views, as in the release's hand-off;
 - ``spares/inventory.tsv`` with the spares that the change uses marked;
-- ``masks.rpt``, the layers whose shapes differ from release 1.2.1's GDS
+- ``masks.rpt``, the layers whose shapes differ from release 1.2.3's GDS
   and how many differ on each. No base layer is among them. M1 shapes
   outside the placed cells count as metal, since the router lands on pins
   there.
 
-The quadrant must take the new Liberty and SPEF for timing. Its own
-timing of release 1.2.1 otherwise stands, since the change only loads
-eleven existing nets (the read address decode, ``data_take``, the status
-write term, ``~rst_q``, the two credit-stall terms and the read data
-gate's inputs), each with 185 ps of setup or more at SS on the global-route
-estimate.
+The change keeps every cell of release 1.2.3 in place and reroutes only
+the 49 nets of its change file; it loads twelve existing nets and the
+``axi_wdata[2]`` input. The quadrant must take the new Liberty and SPEF.
+On the changed layout sign-off reads setup +17.7 ps at SS and hold +15.7,
++15.6 and +6.2 ps at SS, TT and FF (estimates, as above), and the
+allowed skew between the clock pins is 60.9, 27.2 and 8.7 ps with
+``axi_clk`` late and 95.3, 59.7 and 36.8 ps with it early at SS, TT and FF
+(``timing/clock_pairs.rpt`` of its hand-off). Its views read back within
+0.93 ps of flat timing, and the ``clk`` insertion within 3.9 ps, as the
+release's.
 
 Hand-off views
 --------------
@@ -322,7 +384,7 @@ that made it.
      - ``view-readback`` (flat reference), sign-off
    * - ``views/operand_gather_{SS,TT,FF}.spef``
      - sign-off's extraction at each corner; the three files are the same
-       (one hash in the ``MANIFEST`` of rel-960e34c), since the kit's
+       (one hash in the ``MANIFEST``), since the kit's
        extraction rules have one RC corner
      - sign-off timing; ``view-readback`` reads the flow's SPEF
    * - ``views/operand_gather_{func,shift}.sdc``
@@ -330,7 +392,8 @@ that made it.
      - sign-off timing
    * - ``timing/``
      - sign-off setup and hold reports per mode and corner, port slack per
-       corner, clock report
+       corner, clock report, clock pair slacks and allowed pin skew
+       (``clock_pairs.rpt``)
      -
    * - ``power/``, ``ir/``
      - sustained and idle power, worst drop per rail
@@ -391,13 +454,12 @@ are one conductor), the block pins reached on each edge and layer, and the
 straps under a stripe. Its fault ``trial_wire_cut`` removes the routing of
 four nets and must make it fail.
 
-On the release 1.2 layout (run rel-960e34c) the trial routed all 2,294
-nets with no router violation after 5 passes and no unconnected pin. It
-reached 517 block pins on M4 and 516 on M6 on the west edge, 518 and 518
-on the east edge, 72 on M5 and 71 on M7 on the south edge and 33 and 33 on
-the north edge, and each rail's 36 straps lay under a stripe, with the
-rail's wiring one conductor. Release 1.1 (run rel-9f51fc0) and release
-1.0.1, whose layout is release 1.0's (run rel-b3f0829), gave the same lines.
+On the release 1.2.3 layout the trial routed all 2,294 nets with no router
+violation after 5 passes and no unconnected pin. It reached 517 block pins
+on M4 and 516 on M6 on the west edge, 518 and 518 on the east edge, 72 on
+M5 and 71 on M7 on the south edge and 33 and 33 on the north edge, and
+each rail's 36 straps lay under a stripe, with the rail's wiring one
+conductor.
 
 Views read back
 ---------------
@@ -444,9 +506,8 @@ late and early library (in OpenSTA, ``read_liberty -max`` and
   reduced with the port load in place, so with it every clock-to-output arc
   counted the 3 fF twice (9 ps at SS).
 
-On the release 1.2 layout (run rel-960e34c) all 54 comparisons are within
-the bound. The worst differences at each corner, Liberty slack minus flat
-slack:
+On the release 1.2.3 layout every comparison is within the bound. The
+worst differences at each corner, Liberty slack minus flat slack:
 
 .. list-table::
    :header-rows: 1
@@ -455,20 +516,19 @@ slack:
      - Worst difference
      - Where
    * - SS
-     - +2.24 ps
-     - setup at the ``axi_*`` inputs
+     - +0.67 ps
+     - setup at the ``axi_*`` outputs
    * - TT
-     - +1.62 ps
-     - setup at the ``axi_*`` inputs
+     - +0.92 ps
+     - setup at ``req_ready``
    * - FF
-     - +1.79 ps
-     - setup at the ``axi_*`` inputs
+     - +0.92 ps
+     - setup at the reset inputs
 
-Hold at the reset inputs, which scalar models read 12.85 ps low at SS on
-release 1.0's layout (run record "Check tables over the input edge"), reads
-201.12 ps against 200.79 ps flat. The clock insertion that the Liberty
-implies matches the clock report within 4.1 ps at SS, 1.0 ps at TT and
-3.0 ps at FF (bound 8 ps).
+Hold at the reset inputs reads 210.36 ps against 210.20 ps flat at SS. The
+latest clock insertion that the Liberty implies matches the clock report
+within 3.9 ps for ``clk`` at SS, 0.5 ps at TT and 2.5 ps at FF, and within
+0.3 ps for ``axi_clk`` (bound 8 ps).
 
 Not run
 -------

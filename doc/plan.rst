@@ -496,7 +496,9 @@ overshot. After the last clock edit the tree stage therefore times the
 writeback group on the six taps whose predicted shift comes nearest its
 aim, 2 ps inside its lower edge (which hold sets), and keeps the best
 inside the window; then moves the ungated registers up their delay chain
-while they stand over their windows; then gives each gate whose units fall
+while they stand over their windows, and where no single-load delay buffer
+is left above their root, gives the root the tap among the 16 nearest its
+aim that puts them nearest 5 ps inside their upper edge; then gives each gate whose units fall
 outside the tap that centres them, up to three rounds, since each move
 moves the mean. After the last edit it checks every unit at SS and FF and
 stops with an error where one stands outside. The global-route stage
@@ -525,14 +527,13 @@ margins to 3 ps at the tree stage and 4 ps at global route left
 ``wb_data[947]`` at -0.9 ps at global route with no hold cell in front of
 it (trial t4), so they stay at 6 and 8 ps.
 
-Release 1.2.2 (run rel-454eb28) leaves 4,478 hold buffers, 1,105 of them
-hold cells, and 6 delay cells, and reads +13.9, +12.1 and +4.9 ps at SS, TT
-and FF with +9.7 ps of setup: both goals missed, by 1.1 and 0.3 ps. The ECO
-stage swaps only setup paths under 4 ps, and it judges hold on the finish
-stage's extraction with its delay cells estimated, never on its own
-extraction after routing them, where one macro input fell from +8.0 to
-+4.9 ps (run record 17). Port skew reads 43.9, 32.9 and 25.6 ps at SS, TT
-and FF, with no port register over the limit.
+Release 1.2.3 (run rel-3b2e208) leaves 3,893 hold buffers, 1,090 of them
+hold cells, and 13 delay cells, and reads +15.2, +15.6 and +6.2 ps at SS, TT and FF with
++17.7 ps of setup, with the RAM's checks at 55 ps. The ECO stage swaps setup
+paths under 14 ps, and a hold swap keeps 40 ps of setup at every pin of the
+cell, since a register slowed for the RAM input that it feeds also slows
+its own D check. Port skew reads 40.8, 29.1 and 24.3 ps at SS, TT and FF, with no port
+register over the limit.
 
 The early select clock stays. The select registers of all eight lane groups
 are merged by synthesis into eight flops, because every select bit is a

@@ -532,3 +532,73 @@ taps, fill excluded.
      - 55,498
      - 6,536.7
      - `STATUS.CREDIT_STALL on release 1.2.2 <18-credit-stall-131.rst>`_ (frozen passes; 13 metal masks, no base layer; record: SIGNOFF OPEN; release: SIGNOFF FAIL on the goals, 29 checks passed; the patched bench fails on the frozen RTL and release 1.2.2's netlists)
+   * - rel-c47ac0d (make signoff from a fresh clone of c47ac0d, the RAM check derate)
+     - tree stage, stopped with FLW-0307 (ungated units +68 ps after the ``clk`` mean at SS, window 37.6 ps)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `RAM check derate (release 1.2.3) <19-release-123.rst>`_ (failed)
+   * - tree stage trials on rel-c47ac0d's stitch database (the ungated root's tap, 6 and 16 taps timed)
+     - tree stage; global route for 16 taps
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 49,501
+     - 6,344.5
+     - same (6 taps: one unit 3 ps outside; 16 taps: every unit inside at SS, TT and FF, 3,893 hold buffers)
+   * - rel-107f7d5 (make signoff from a fresh clone of 107f7d5; ECO stage onward again at c52a916 in the same clone)
+     - GDS, ECO stage, sign-off; stopped by a machine restart in the metal-only release
+     - +17.7 (-1.8 after the first ECO pass)
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 54,920
+     - 6,504.3
+     - same (the first ECO pass slowed a register for hold against its own D check; ``c52a916`` guards every pin)
+   * - rel-3b2e208 (make signoff from a fresh clone of 3b2e208, one uninterrupted run; release 1.2.3)
+     - GDS, ECO stage, sign-off, SIGNOFF PASS
+     - +17.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 54,920
+     - 6,504.3
+     - same (own checks pass but the spare check's AXI reach, 20.93 um against 20; the trial's scan shift check failed on chain 15)
+   * - trial-eb8703d (make trial at eb8703d on the rel-3b2e208 build, the trial picked again)
+     - metal-only trial, 16 nets rerouted with 0 violations, SIGNOFF PASS
+     - +17.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 54,920
+     - 6,504.3
+     - same (scan shift passes on all 16 chains)
+   * - rel-3b2e208, release 1.3.2 configuration (8_credit_stall in the same run)
+     - metal-only change of function, 49 nets rerouted with 0 violations, SIGNOFF FAIL (goals naming release 1.3.1)
+     - +17.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 54,920
+     - 6,504.3
+     - same (13 metal masks, no base layer; own checks and view read-back pass but the spare AXI reach)
+   * - record-3b2e208, record-trial-3b2e208, record-credit-stall-3b2e208, release-3b2e208, release-trial-3b2e208, release-credit-stall-3b2e208, faults-3b2e208, csfails-3b2e208, maskfault-3b2e208 (on the rel-3b2e208 build)
+     - same layout
+     - +17.7
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 54,920
+     - 6,504.3
+     - `RAM check derate (release 1.2.3) <19-release-123.rst>`_ (records: SIGNOFF PASS; releases: SIGNOFF PASS, 30 checks passed each; 18 of 18 faults caught; the patched bench fails on the frozen RTL and release 1.2.3's netlists; the mask list fails on a changed fin)
