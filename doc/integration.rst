@@ -289,7 +289,9 @@ for fixes after tape-out that change metal only. Every functional register
 stands within 20 um of an island that holds a ``clk`` spare flop and one
 gate of every kind (inverter, buffer, NAND2, NOR2, AOI21, OAI21, AOI22,
 OAI22, XOR2 and an AO22 for a hold multiplexer), all LVT, and every AXI
-register within 20 um of an island with two ``axi_clk`` spare flops. The
+register but ``u_axi_lite_regs.clear_command`` stands within 20 um of an
+island with two ``axi_clk`` spare flops (that register is 20.93 um from
+island i20, the nearest such island). The
 plan's section "Spare cells" gives the model and the contents.
 
 - ``spares/inventory.tsv`` in the hand-off lists every spare with its

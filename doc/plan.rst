@@ -758,8 +758,13 @@ In release 1.2 the spares were 1,120 cells and 140.0 um^2, 2.2% of the
 standard-cell area against the 1.5% asked for, and from release 1.2.1 they
 are 1,086 cells and 135.2 um^2. The placed-cell goal of 50,400 allows for
 them, and the cell-area goal moved from release 1.1's 6,300 to 6,400 um^2.
-The six AXI islands lie along the south edge and the row above it, so every
-AXI register is within 20 um of an ``axi_clk`` spare flop. Every AXI input
+The six AXI islands lie along the south edge and the row above it, and
+cover the AXI registers where placement puts them near the south edge. The
+islands are placed before global placement, so their rows do not bound the
+distance of a register that is placed after them: in release 1.2.3 (run
+rel-3b2e208) every AXI register but one is within 20 um of an ``axi_clk``
+spare flop (19.20 um at most), and ``u_axi_lite_regs.clear_command`` stands
+20.93 um from island i20, so the spare check fails on it. Every AXI input
 pin is within 30 um of a spare buffer (28.2 um at most, at the west end of
 the read address pins), and the pins that no logic reads today within
 23.3 um.

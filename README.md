@@ -139,8 +139,8 @@ Results of run rel-3b2e208:
 
 ### Release 1.3.2: STATUS.CREDIT_STALL by metal only on release 1.2.3
 
-STATUS gets bit 2, CREDIT_STALL (read, write 1 to clear), set by a beat
-that could not start for want of a credit whether or not COUNT_EN is set.
+STATUS gets bit 2, CREDIT_STALL (read, write 1 to clear), set by a credit
+stall (see the interface note) whether or not COUNT_EN is set.
 The frozen RTL, testbench and model are release 1.2.3's; the function
 change is the patch `eco/credit_stall.patch`, which `make credit-stall`
 applies to a copy, and the layout change is `eco/credit_stall.tcl`, picked
